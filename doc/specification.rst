@@ -139,14 +139,18 @@ inverse input                     ``S · 2^12``
 beam sample y                     ``sat16(4 · v)`` of the inverse output v, time samples 64 to
                                   127 (output positions with odd p)
 power p                           ``y_I^2 + y_Q^2``
-error e                           ``sat16(rs(y · (rs(p, 15) - R), 15))``, R = modulus register
+error e                           ``sat16(rs(y · (R - rs(p, 15)), 7))``, R = modulus register
 error frame                       zero for samples 0 to 63, ``e · 2^14`` for 64 to 127
 error bin E                       ``sat16`` of the forward output
 ================================= ===============================================================
 
 The gains were chosen so that a -12 dBFS noise-like input, summed over four subarrays with
-the default initial gain, reaches the beam with about 12 dB of headroom. The reference
-model shows that the loop converges with these formats and the default step size.
+the default initial gain, reaches the beam with about 12 dB of headroom. The error takes the
+sign R - |y|^2 because the update adds the increment. Its final shift is 7 rather than 15,
+so that the error fills its 16 bits and the increments at the default MU_SHIFT of 8 do not
+round to zero. The reference model shows that the loop converges with these formats
+(``model/convergence.py``: the CMA cost falls 14 dB by block 480, stable for MU_SHIFT 5
+and above).
 
 Block schedule
 --------------
@@ -294,8 +298,9 @@ Loss of lock and re-framing
 
 The top checks ``frm_ready`` of all four partitions one cycle before each frame is due
 (every 256 cycles) and watches ``stat_overflow``. A partition that is not ready, or an
-overflow, loses lock. The top then takes the largest ``beat_count`` of the four, adds 64,
-and sends it as ``sync_beat`` with ``frm_restart``. Every partition drops its buffers and
+overflow, loses lock. The top then takes the largest ``beat_count`` m of the four and sends
+``(m + 127) & ~63``, the first multiple of 64 at least 64 beats ahead, as ``sync_beat``
+with ``frm_restart``. Every partition drops its buffers and
 starts its first block with the sample whose beat number equals ``sync_beat``, so the four
 restart on the same sample of the array even if one source paused. When all four are ready,
 the top waits 32 cycles and issues ``frm_start``. Beam blocks not produced while lock was

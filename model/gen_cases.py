@@ -1,0 +1,234 @@
+"""Writes the testbench cases in tests/cases from the reference model."""
+
+import argparse
+import math
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import dbf_model as model
+import scenario
+from scenario import Path
+
+PARAM_SLOTS = 16
+NO_PAUSE = 0xFFFFFFFF
+BEFORE_TRAFFIC = -1
+KIND_WRITE = 0x01
+KIND_REQUEST = 0x02
+KIND_READ = 0x03
+
+# A mark this many beats into its block, so that the step does not start on a block edge
+MARK_OFFSET = 21
+MARK_MARGIN = 128
+
+WORKLOAD_PATHS = [Path(0.0, 1.0, 0.0), Path(0.4, 0.9, 1.0), Path(-0.3, 1.1, 2.5),
+                  Path(0.7, 0.8, -1.2)]
+DELAY_PATHS = [Path(0.0, 1.0, 0.0), Path(0.2, 0.9, 1.0), Path(-0.2, 1.1, 2.5),
+               Path(3.0, 1.0, -1.2)]
+
+
+@dataclass
+class CaseSpec:
+    name: str
+    seed: int
+    blocks: int
+    paths: list
+    writes: list = field(default_factory=list)
+    reads: list = field(default_factory=list)
+    pause: tuple = None
+    delay_hold: int = 0
+    expect_requests: int = 0
+    expect_lock_losses: int = 0
+    single_step: bool = False
+    samples_per_symbol: int = 4
+
+
+CASES = [
+    CaseSpec("workload", 1, 120, WORKLOAD_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT)],
+             reads=[(BEFORE_TRAFFIC, model.ADDR_ID), (BEFORE_TRAFFIC, model.ADDR_MU_SHIFT),
+                    (BEFORE_TRAFFIC, model.ADDR_MODULUS), (119, model.ADDR_STATUS),
+                    (119, model.ADDR_LOCK_LOSS_COUNT)]),
+    CaseSpec("backpressure", 2, 48, WORKLOAD_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT)],
+             reads=[(47, model.ADDR_STATUS), (47, model.ADDR_DROPPED_BLOCKS)]),
+    CaseSpec("config", 3, 64, WORKLOAD_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT),
+                     (17, model.ADDR_MU_SHIFT, 6),
+                     (29, model.ADDR_MODULUS, 0x0180),
+                     (37, model.ADDR_CONTROL, 0),
+                     (46, model.ADDR_CONTROL, model.CONTROL_ADAPT)],
+             reads=[(52, model.ADDR_MU_SHIFT), (52, model.ADDR_MODULUS),
+                    (52, model.ADDR_CONTROL), (63, model.ADDR_STATUS)]),
+    CaseSpec("lock", 4, 64, WORKLOAD_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT)],
+             reads=[(58, model.ADDR_STATUS), (58, model.ADDR_LOCK_LOSS_COUNT)],
+             pause=(2, 64 * 20 + 17, 40), expect_lock_losses=1),
+    # The slope sum follows the power centroid of the taps, so the initial tap holds it near
+    # tap 32. A small initial gain and the fastest stable step let subarray 3 drift past one
+    # sample within the case. The threshold is raised once the request is out, so that the
+    # common delay of the array, which wanders at this step, asks for no second step.
+    CaseSpec("delay", 1, 80, DELAY_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL,
+                      model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE),
+                     (BEFORE_TRAFFIC, model.ADDR_MU_SHIFT, 5),
+                     (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0400)],
+             reads=[(79, model.ADDR_DELAY_STEPS), (79, model.ADDR_STATUS)],
+             delay_hold=64, expect_requests=1, single_step=True),
+]
+
+
+def stimulus(spec, steps):
+    rng = np.random.default_rng(spec.seed)
+    source = scenario.constant_modulus_source(model.BLOCK * spec.blocks, rng,
+                                              spec.samples_per_symbol)
+    return scenario.streams(source, spec.paths, rng, steps=steps)
+
+
+def run(spec, writes, marks):
+    steps = [(k, beat + model.STEP_NOTICE, samples) for k, beat, samples in marks]
+    samples_i, samples_q = stimulus(spec, steps)
+    tuser = np.zeros(len(samples_i), dtype=np.int64)
+    for k, beat, _ in marks:
+        tuser[beat] |= 1 << k
+    result = model.DbfModel(samples_i, samples_q, tuser, writes=writes, reads=spec.reads,
+                            pause=spec.pause, delay_hold=spec.delay_hold,
+                            keep_frames=False).run()
+    return result, samples_i, samples_q, tuser
+
+
+def place(spec):
+    """Moves writes off decision points and adds a mark for every accepted request."""
+    writes = list(spec.writes)
+    marks = []
+    for attempt in range(16):
+        result, samples_i, samples_q, tuser = run(spec, writes, marks)
+
+        conflicts = {tag for _, tag, _ in result.timing_conflicts()}
+        if conflicts:
+            writes = [(block + 1 if block in conflicts else block, address, data)
+                      for block, address, data in writes]
+            continue
+
+        unmarked = result.requests[len(marks):]
+        if not unmarked:
+            return writes, marks, result, samples_i, samples_q, tuser
+        request = unmarked[0]
+        if request.epoch != result.epoch or result.lock_losses:
+            raise NotImplementedError("delay request in a case that re-frames")
+        earliest = math.ceil((request.handshake + 1 + MARK_MARGIN) / model.BEAT_CYCLES)
+        block = -(-earliest // model.BLOCK)
+        beat = model.BLOCK * block + MARK_OFFSET
+        if beat + model.STEP_NOTICE >= len(samples_i):
+            return writes, marks, result, samples_i, samples_q, tuser
+        marks.append((request.subarray, beat, request.samples))
+        if spec.single_step and len(marks) == 1:
+            writes.append((request.window + 9, model.ADDR_DELAY_THRESHOLD, 0xFF))
+    raise RuntimeError(f"{spec.name}: event placement did not settle")
+
+
+def deadline_block(request):
+    """First block whose first beat is presented after the request's dly_valid."""
+    return math.ceil(request.valid / model.BEAT_CYCLES / model.BLOCK) + 1
+
+
+def beat_line(samples_i, samples_q, tuser, beat):
+    words = [((int(samples_q[beat, k]) & 0xFFF) << 12) | (int(samples_i[beat, k]) & 0xFFF)
+             for k in range(model.SUBARRAYS)]
+    return f"{int(tuser[beat]) & 0xF:01X}" + "".join(f"{word:06X}" for word in reversed(words))
+
+
+def event_line(kind, block, address, data):
+    block = 0xFFFF if block == BEFORE_TRAFFIC else block
+    return f"{kind:02X}{block:04X}{address & 0xFF:02X}{data & 0xFFFFFFFF:08X}"
+
+
+def build(spec):
+    writes, marks, result, samples_i, samples_q, tuser = place(spec)
+
+    if len(result.requests) != spec.expect_requests:
+        raise RuntimeError(f"{spec.name}: {len(result.requests)} delay requests, "
+                           f"expected {spec.expect_requests}")
+    if len(result.lock_losses) != spec.expect_lock_losses:
+        raise RuntimeError(f"{spec.name}: {len(result.lock_losses)} lock losses, "
+                           f"expected {spec.expect_lock_losses}")
+    if any(request.subarray not in {k for k, _, _ in marks} for request in result.requests):
+        raise RuntimeError(f"{spec.name}: a request has no mark in the stream")
+
+    # Events in the order the testbench takes them
+    events = []
+    for block, address, data in writes:
+        events.append((block, 0, event_line(KIND_WRITE, block, address, data)))
+    for request in result.requests:
+        block = next(beat for k, beat, _ in marks if k == request.subarray) // model.BLOCK
+        if deadline_block(request) > block:
+            raise RuntimeError(f"{spec.name}: request for subarray {request.subarray} "
+                               f"comes too late for its mark")
+        events.append((block, 1, event_line(KIND_REQUEST, block, request.subarray,
+                                             request.samples & 0xFF)))
+    for block, address, value in result.reads:
+        events.append((block, 2, event_line(KIND_READ, block, address, value)))
+    events.sort(key=lambda entry: (entry[0], entry[1]))
+
+    pause = spec.pause if spec.pause is not None else (NO_PAUSE, 0, 0)
+    params = [len(samples_i), len(result.beam) * model.BLOCK, len(events),
+              pause[0], pause[1], pause[2], spec.delay_hold, spec.seed]
+    params += [0] * (PARAM_SLOTS - len(params))
+
+    return {
+        "params.hex": [f"{value & 0xFFFFFFFF:08X}" for value in params],
+        "beats.hex": [beat_line(samples_i, samples_q, tuser, beat)
+                      for beat in range(len(samples_i))],
+        "beam.hex": [f"{line:09X}" for line in result.beam_lines()],
+        "events.hex": [line for _, _, line in events],
+    }, result, writes, marks
+
+
+def summary(spec, result, writes, marks):
+    cost = [model.cma_cost(frame.y[0], frame.y[1], frame.modulus) for frame in result.frames]
+    quarter = max(1, len(cost) // 4)
+    updates = sum(1 for window in result.windows if window.updates)
+    lines = [f"{spec.name}: {len(result.beam)} beam blocks, "
+             f"{sum(1 for w in writes if w[0] != BEFORE_TRAFFIC)} writes in traffic, "
+             f"{len(result.requests)} requests, {len(result.lock_losses)} lock losses, "
+             f"{updates} window updates, CMA cost {np.mean(cost[:quarter]):.0f} "
+             f"in the first quarter and {np.mean(cost[-quarter:]):.0f} in the last"]
+    for block, address, data in writes:
+        if block != BEFORE_TRAFFIC:
+            lines.append(f"  write 0x{address:02X} = 0x{data:X} after beam block {block}")
+    for request, (k, beat, samples) in zip(result.requests, marks):
+        lines.append(f"  request subarray {request.subarray} d = {request.samples} from "
+                     f"window {request.window}, mark at beat {beat}")
+    for loss in result.lock_losses:
+        lines.append(f"  lock lost at frame {loss[1]}, sync beat {loss[4]}")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..",
+                                                      "tests", "cases"))
+    parser.add_argument("--only", nargs="*", help="case names to write")
+    args = parser.parse_args()
+
+    if not model.check_transform():
+        print("batched transform differs from xform.xform")
+        return 1
+
+    for spec in CASES:
+        if args.only and spec.name not in args.only:
+            continue
+        files, result, writes, marks = build(spec)
+        directory = os.path.join(args.out, spec.name)
+        os.makedirs(directory, exist_ok=True)
+        for name, lines in files.items():
+            with open(os.path.join(directory, name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        print(summary(spec, result, writes, marks))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
