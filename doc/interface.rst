@@ -46,7 +46,7 @@ Sample streams
 
 Each stream carries one sample every four cycles on average. The four streams correspond
 beat for beat: beat i of every stream was sampled at the same instant. A partition holds
-``tready`` high whenever it is out of reset and has room in its four-word write buffer, so
+``tready`` high whenever it is out of reset and has room in its five-word write buffer, so
 a source that sends at most one beat every two cycles is never stalled. Every accepted beat
 counts, including beats that are discarded while the block waits for lock.
 

@@ -115,7 +115,7 @@ error bin E (``err_data``)        16-bit I and Q from the top
 product P                         ``rs(conj(X)·E, 3)``, complex product, 30 bits
 accumulator                       sum of P over the window, 32-bit I and Q
 ramp                              R(k) = W_128^((-k·d) mod 128) for bin k and step d
-ramp change                       ``ΔW = (rs(W·R, 14) with the twiddle product) - W``, 17 bits
+ramp change                       ``ΔW = (rs(W·R, 14) with the twiddle product) - W``, 18 bits
 gradient inverse input            accumulator, or ΔW · 2^9 in a ramp window
 time-domain gradient g            ``sat16`` of the inverse output, samples 0 to 63 kept
 gradient forward input            ``g · 2^14`` for samples 0 to 63, zero for 64 to 127
@@ -203,8 +203,8 @@ gap in block    use (window ending at block n)         accesses
 =============== ====================================== =========================================
 n+3             ramp change reads (ramp windows only)  read W(p) at gap cycle p
 n+4             read-back of window n-4's new bank     read natural bin k at gap cycle k
-n+5             update of positions 0 to 63            read and write, pattern below
-n+6             update of positions 64 to 127          read and write, pattern below
+n+5             update of positions 4j and 4j+1        read and write, pattern below
+n+6             update of positions 4j+2 and 4j+3      read and write, pattern below
 =============== ====================================== =========================================
 
 In an update gap, the m-th position of the pass (m = 0 to 63) is read at gap cycle m for
@@ -238,10 +238,10 @@ time-domain gradient to scratch         1037 + p, even p word 96 + (n mod 32), h
 scratch read, sample m                  1152 + m         m = 0..63
 gradient forward transform input        1154 + j         free slot, zero for j >= 64
 forward output G, position p            1292 + p
-positions 0 to 63, update               1292 to 1419     gap of block n+5
-increments Δ(p), Δ(p+1) to scratch      1295 + p         even p >= 64, word 96 + (p - 64)/2
+positions 4j, 4j+1, update              1292 to 1419     gap of block n+5
+increments Δ(4j+2), Δ(4j+3) to scratch  1297 + 4j        j = 0..31, word 96 + j
 scratch reads of increments             1547 + 4j        j = 0..31, word 96 + j
-positions 64 to 127, update             1548 to 1675     gap of block n+6
+positions 4j+2, 4j+3, update            1548 to 1675     gap of block n+6
 bank swap                               1676             first multiply read of F(n+6)
 read-back of the new bank               2060 to 2187     gap of block n+8
 ``slope_valid``, real then imaginary    2200, 2201       on the partition port
@@ -266,8 +266,9 @@ The read port serves the frame reads (even cycles of 0 to 126 in every block), t
 product reads (895 to 1022), the scratch reads for the gradient forward transform (1152 to
 1215) and the increment reads (odd cycles from 1547). The write port serves the ingress
 in every cycle that the schedule leaves free, plus the late products (896 to 911), the
-time-domain gradient (odd cycles 1037 to 1163) and the increments (odd cycles 1359 to
-1421). The ingress holds up to four words in flops while the port is taken.
+time-domain gradient (odd cycles 1037 to 1163) and the increments (every fourth cycle from
+1297 to 1421). The ingress holds up to five words in flops while the port is taken, so a
+source sending one beat every two cycles is never stalled.
 
 Windows, eligibility and steps
 ------------------------------

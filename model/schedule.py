@@ -92,13 +92,12 @@ def partition_window(schedule, window_end):
                      ("time", window_end, sample), "scratch read")
     schedule.slot("partition", base + 1154, "forward")
 
-    # increments of positions 64 to 127 wait in the scratch
-    for position in range(64, 128, 2):
-        schedule.add("overlap", "write", base + 1295 + position, 96 + (position - 64) // 2, "W",
-                     ("increment", window_end, position), "increment write")
+    # increments of positions 4j+2 and 4j+3 wait in the scratch
     for pair in range(32):
+        schedule.add("overlap", "write", base + 1297 + 4 * pair, 96 + pair, "W",
+                     ("increment", window_end, 4 * pair + 2), "increment write")
         schedule.add("overlap", "read", base + 1547 + 4 * pair, 96 + pair, "R",
-                     ("increment", window_end, 64 + 2 * pair), "increment read")
+                     ("increment", window_end, 4 * pair + 2), "increment read")
 
     # update passes and read-back
     for gap_start in (base + 1292, base + 1548):
