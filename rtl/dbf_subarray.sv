@@ -297,11 +297,11 @@ module dbf_subarray (
     .xform_im(xform_in_im)
   );
 
-  // The transform keeps the 128-cycle grid of its first frame after reset, and a re-framing
-  // moves the frames to a new phase, so we reset it with each frm_restart.
+  // The transform keeps the 128-cycle grid of its first frame after reset. The top keeps
+  // frm_start on that grid after a re-framing, so frames in flight run to their end.
   logic xform_rst_n;
 
-  assign xform_rst_n = rst_q && !frm_restart_q;
+  assign xform_rst_n = rst_q;
 
   sa_xform u_xform (
     .clk(clk),

@@ -314,10 +314,14 @@ module sa_sched (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_framed <= 4'd0;
+    end else if (frm_restart) begin
+      block_framed <= advance ? {2'b00, block_framed[0], 1'b0} : {2'b00, block_framed[1:0]};
+    end
     if (!rst_n || frm_restart) begin
       block_index <= 10'd0;
       first_frame <= 1'b0;
-      block_framed <= 4'd0;
       block_opens <= 4'd0;
       block_closes <= 4'd0;
       window_updates <= 9'd0;
@@ -548,19 +552,26 @@ module sa_sched (
     end
   end
 
-  // Schedule of the current cycle for the units
+  // Schedule of the current cycle for the units. A re-framing lets the frames already
+  // started finish their weighted spectrum, because the top still sends their beam.
   always_ff @(posedge clk) begin
-    if (!rst_n || frm_restart) begin
+    if (!rst_n) begin
       frame_new <= 1'b0;
       frame_old <= 1'b0;
+    end else begin
+      frame_new <= block_framed[0];
+      frame_old <= block_framed[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frm_restart) begin
       block_first <= 1'b0;
       block_ramp <= 1'b0;
       window_update <= 6'd0;
       window_ramp <= 6'd0;
       window_clean <= 1'b0;
     end else begin
-      frame_new <= block_framed[0];
-      frame_old <= block_framed[1];
       block_first <= block_opens[3];
       block_ramp <= window_ramps[3] && window_updates[3];
       window_update <= window_updates[8:3];

@@ -1,0 +1,114 @@
+{
+  "top": "dbf_top",
+  "files": [
+    "rtl/cell_clock_gate.sv",
+    "rtl/cell_reset_sync.sv",
+    "rtl/mem_rf_128x64.sv",
+    "rtl/mem_rf_32x46.sv",
+    "rtl/mem_rf_64x64.sv",
+    "rtl/mem_sp_256x32.sv",
+    "rtl/mem_sp_256x64.sv",
+    "rtl/sa_grad.sv",
+    "rtl/sa_ingress.sv",
+    "rtl/sa_sched.sv",
+    "rtl/sa_sched_ports.sv",
+    "rtl/sa_sched_step.sv",
+    "rtl/sa_update.sv",
+    "rtl/sa_update_ramp.sv",
+    "rtl/sa_weight.sv",
+    "rtl/sa_weight_cmul.sv",
+    "rtl/sa_xform.sv",
+    "rtl/sa_xform_butterfly.sv",
+    "rtl/sa_xform_cmul.sv",
+    "rtl/sa_xform_first_pair.sv",
+    "rtl/sa_xform_last_twiddle.sv",
+    "rtl/sa_xform_pair.sv",
+    "rtl/sa_xform_twiddle.sv",
+    "rtl/top_bcast.sv",
+    "rtl/top_beam.sv",
+    "rtl/top_cma.sv",
+    "rtl/top_cma_product.sv",
+    "rtl/top_csr.sv",
+    "rtl/top_csr_counter.sv",
+    "rtl/top_delay.sv",
+    "rtl/top_delay_cordic.sv",
+    "rtl/top_frame.sv",
+    "rtl/top_sum.sv",
+    "rtl/dbf_subarray.sv",
+    "rtl/dbf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8928,
+      "target_ns": 0.8928
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 1.7857,
+      "target_ns": 1.7857
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dbf_top_tb",
+    "files": [
+      "tb/dbf_tb_pkg.sv",
+      "tb/dbf_axil_monitor.sv",
+      "tb/dbf_beam_checker.sv",
+      "tb/dbf_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=resets",
+      "+test=lock",
+      "+test=backpressure",
+      "+test=delay",
+      "+test=config"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dbf_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "dbf_subarray"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "flow/constraints/dbf_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
