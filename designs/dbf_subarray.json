@@ -65,7 +65,14 @@
     "seconds": 40,
     "instance": "dut.u_sa0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=resets",
+      "+test=lock",
+      "+test=backpressure",
+      "+test=delay",
+      "+test=config"
     ]
   },
   "spec": "doc/specification.rst",

@@ -303,9 +303,14 @@ overflow, loses lock. The top then takes the largest ``beat_count`` m of the fou
 ``(m + 127) & ~63``, the first multiple of 64 at least 64 beats ahead, as ``sync_beat``
 with ``frm_restart``. Every partition drops its buffers and
 starts its first block with the sample whose beat number equals ``sync_beat``, so the four
-restart on the same sample of the array even if one source paused. When all four are ready,
-the top waits 32 cycles and issues ``frm_start``. Beam blocks not produced while lock was
-lost are counted.
+restart on the same sample of the array even if one source paused. Frames already started
+run to the end, so their beam blocks are still sent, while every window in progress is
+cancelled. The top ignores ``frm_ready`` and overflow for 16 cycles after ``frm_restart``.
+When all four are ready, the top waits 32 cycles and then issues ``frm_start`` at the next
+cycle that lies on the transforms' 128-cycle grid and at least 512 cycles after the last
+frame start. The transforms therefore never change their slot grid after reset. Each block
+of 64 beats between the last framed block and ``sync_beat`` counts as one missed beam
+block.
 
 Beam output
 -----------

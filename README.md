@@ -1,0 +1,55 @@
+# Mistley-DBF
+
+Mistley-DBF is the frequency-domain subarray combiner of a Ku-band LEO terminal receiver.
+It takes four subarray streams of 12-bit I and Q at 280 MS/s, transforms each in 128-point
+overlap-save frames, weights every bin, sums the four spectra and transforms the sum back
+into one beam. The weights adapt to a constant-modulus error, and a slow outer loop moves
+each subarray's learned delay to the front end. The block is built in ASAP7 at 1.12 GHz as a
+top level, `dbf_top`, with four instances of one hardened partition, `dbf_subarray`.
+
+![partition placement](runs/pictures/dbf_subarray_place.png)
+
+**Status: not signed off.** This is the trial netlist: full-size RTL with its testbench and
+model, constraints, and both levels placed. Open items are listed in `signoff/pending`.
+
+## Targets and results
+
+| target | required | measured | run |
+| --- | --- | --- | --- |
+| output block period (`bench_block_cycles`) | at most 256 cycles | 256 | `signoff run signoff/dbf_top.toml --only bench` |
+| bench on the RTL, against the reference model | every run passes | 8 of 8 runs pass, every beam beat bit-exact | same |
+| weights of a window in use by | F(n+7) | F(n+6) | specification schedule; `model/schedule.py` |
+| loop convergence at MU_SHIFT 8 | converges | CMA cost 14 dB down by block 480 | `python3 model/convergence.py` |
+| partition cells | about 22,000 (limit ceiling 66,000 synthesized) | see runs/README.rst | runs/trial-synthesis.rst |
+| top cells (own logic) | about 18,000 | see runs/README.rst | runs/trial-synthesis.rst |
+| placed setup WNS at SS, both levels | no worse than -45 ps | see runs/README.rst | runs/trial-placement.rst |
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `doc/` | specification (plan, formats, schedule, floorplan and clocking), interface, design review |
+| `rtl/` | SystemVerilog, one module per file, memories and cells behind wrappers |
+| `macros/` | our own behavioural models of the fake SRAM macros and the clock-gate cell |
+| `model/` | bit-exact reference model, case generator, loop study, schedule check |
+| `tb/` | the top-level testbench |
+| `tests/` | generated cases (`tests/cases`) and unit benches |
+| `flow/` | ORFS configurations, Tcl hooks and constraints by level and mode |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, pending items |
+| `runs/` | table of runs, run records, pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
+in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, GNU make and Python 3 with NumPy. `.ci/run` checks for them and installs the Debian
+packages among them if they are missing.
+
+## Test command
+
+    make ci
+
+This runs the model and schedule checks and the unit benches, `signoff run --only
+lock,design,bench,mutants` for the top and `--only lock,design,bench` for the partition, the
+partition through global placement with the flow checks, `signoff run --early` on both levels,
+and the floorplan check. `make signoff` (outside CI) is the full build and sign-off.
