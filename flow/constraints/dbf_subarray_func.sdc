@@ -1,0 +1,55 @@
+# dbf_subarray, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 892.8 -waveform {0 446.4} [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 5 [get_clocks core_clk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The fake macros have a typical view only, so they take 10% at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_* */fakeram*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_* */fakeram*}]
+
+# Transitions
+set_max_transition 120 [current_design]
+set_max_transition -clock_path 80 [get_clocks core_clk]
+
+# Scan enable
+# The flow leaves scan_en free so that placement and repair also see the shift
+# paths, and sets SCAN_EN_FREE for that.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Functional mode: every scan flop takes its data input.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+# Every port is driven or loaded by a register of the top across the channel.
+# The views for the top are written without drivers, because write_timing_model
+# would count the driver into every arc of the view.
+if {![info exists ::env(WRITING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
+set_load 10 [all_outputs]
+
+# Port budgets
+# Each port is registered on both sides of the boundary, at the partition edge
+# and in the top. A 892.8 ps cycle across the boundary is split into 40% for the
+# top's side and the rest for ours:
+#   top register clk-to-q, wire across the channel  357 ps (input delay)
+#   channel wire to the top register, setup         357 ps (output delay)
+#   our pin to register, or register to pin         536 ps less 25 ps uncertainty
+# The longest wire is from u_sa0's north edge to the top region's registers,
+# about 200 um, which fits in 357 ps with repeaters. Hold takes 0 ps outside.
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [all_inputs -no_clocks]
+set core_outputs [all_outputs]
+set_input_delay {*}$core_outside -max 357 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 357 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs

@@ -1,0 +1,114 @@
+# dbf_top, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 892.8 -waveform {0 446.4} [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 5 [get_clocks core_clk]
+
+# ctl_clk
+# ctl_clk is core_clk divided by two in the chip's clock generator, so both
+# clocks start at 0. We give it exactly twice 892.8 ps (the 1785.7 ps of the
+# nominal 560 MHz rounds up) because a period that is not an exact multiple
+# makes STA pair edges 0.1 ps apart on the crossings.
+create_clock -name ctl_clk -period 1785.6 -waveform {0 892.8} [get_ports ctl_clk]
+set_clock_uncertainty -setup 25 [get_clocks ctl_clk]
+set_clock_uncertainty -hold 5 [get_clocks ctl_clk]
+
+# The divider's clock-to-output puts ctl_clk 0 to 60 ps behind core_clk at the
+# ports.
+set_clock_latency -source -early 0 [get_clocks ctl_clk]
+set_clock_latency -source -late 60 [get_clocks ctl_clk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The fake macros have a typical view only, so they take 10% at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_* */fakeram*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_* */fakeram*}]
+
+# Transitions
+set_max_transition 120 [current_design]
+set_max_transition -clock_path 80 [get_clocks {core_clk ctl_clk}]
+
+# Scan enable
+# The flow leaves scan_en free so that placement and repair also see the shift
+# paths, and sets SCAN_EN_FREE for that.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Functional mode: every scan flop takes its data input.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# the chip's clock buffers drive the clock pins like any other input
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk ctl_clk}]
+set_load 5 [all_outputs]
+set_load 10 [get_ports m_axis_beam_*]
+
+# Raw resets
+# core_rst_n and ctl_rst_n are asynchronous and enter two-flop synchronizers
+# only, so each gets a bounded wire to its first stage and no hold check.
+
+# The wire from core_rst_n to its synchronizer stays within one core_clk period.
+set_max_delay -ignore_clock_latency 892.8 -from [get_ports core_rst_n]
+# core_rst_n has no clock outside the chip, so a hold check on it means nothing.
+set_false_path -hold -from [get_ports core_rst_n]
+# The wire from ctl_rst_n to its synchronizer stays within one ctl_clk period.
+set_max_delay -ignore_clock_latency 1785.6 -from [get_ports ctl_rst_n]
+# ctl_rst_n has no clock outside the chip, so a hold check on it means nothing.
+set_false_path -hold -from [get_ports ctl_rst_n]
+
+# Port budgets on core_clk
+set core_outside [at_mean_arrival core_clk]
+
+# Subarray streams
+set stream_inputs [get_ports {s_axis_sa*_tdata* s_axis_sa*_tvalid s_axis_sa*_tuser}]
+set stream_outputs [get_ports s_axis_sa*_tready]
+set_input_delay {*}$core_outside -max 360 $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max 360 $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# Beam
+set beam_outputs [get_ports {m_axis_beam_tdata* m_axis_beam_tvalid m_axis_beam_tlast}]
+set_output_delay {*}$core_outside -max 490 $beam_outputs
+set_output_delay {*}$core_outside -min 0 $beam_outputs
+set_input_delay {*}$core_outside -max 490 [get_ports m_axis_beam_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_beam_tready]
+
+# Delay controller
+set delay_outputs [get_ports {dly_valid dly_index* dly_samples*}]
+set_output_delay {*}$core_outside -max 400 $delay_outputs
+set_output_delay {*}$core_outside -min 0 $delay_outputs
+set_input_delay {*}$core_outside -max 400 [get_ports dly_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports dly_ready]
+
+# Scan on core_clk
+# Chains 0 to 9 run on core_clk. In this mode they only need a budget, which
+# is 40% of the cycle on each side as at the partitions.
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$core_outside -max 357 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 357 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+# Port budgets on ctl_clk
+set ctl_outside [at_mean_arrival ctl_clk]
+
+# AXI4-Lite
+set control_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+set_input_delay {*}$ctl_outside -max 890 $control_inputs
+set_input_delay {*}$ctl_outside -min 0 $control_inputs
+set_output_delay {*}$ctl_outside -max 890 $control_outputs
+set_output_delay {*}$ctl_outside -min 0 $control_outputs
+
+# Scan on ctl_clk
+set_input_delay {*}$ctl_outside -max 714 [get_ports {scan_in[10]}]
+set_input_delay {*}$ctl_outside -min 0 [get_ports {scan_in[10]}]
+set_output_delay {*}$ctl_outside -max 714 [get_ports {scan_out[10]}]
+set_output_delay {*}$ctl_outside -min 0 [get_ports {scan_out[10]}]

@@ -1,0 +1,72 @@
+# dbf_top, scan shift mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# Both clocks shift at 100 MHz from the same origin.
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name ctl_clk -period 10000 -waveform {0 5000} [get_ports ctl_clk]
+set_clock_uncertainty -setup 25 [get_clocks {core_clk ctl_clk}]
+set_clock_uncertainty -hold 5 [get_clocks {core_clk ctl_clk}]
+
+# The divider's clock-to-output puts ctl_clk 0 to 60 ps behind core_clk at the
+# ports.
+set_clock_latency -source -early 0 [get_clocks ctl_clk]
+set_clock_latency -source -late 60 [get_clocks ctl_clk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The fake macros have a typical view only, so they take 10% at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_* */fakeram*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_* */fakeram*}]
+
+# Transitions
+set_max_transition 120 [current_design]
+set_max_transition -clock_path 80 [get_clocks {core_clk ctl_clk}]
+
+# Scan enable
+# Shift mode: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# the chip's clock buffers drive the clock pins like any other input
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk ctl_clk}]
+set_load 5 [all_outputs]
+set_load 10 [get_ports m_axis_beam_*]
+
+# Raw resets
+# core_rst_n and ctl_rst_n are asynchronous and enter two-flop synchronizers
+# only, so each gets a bounded wire to its first stage and no hold check.
+
+# The wire from core_rst_n to its synchronizer stays within one core_clk period.
+set_max_delay -ignore_clock_latency 892.8 -from [get_ports core_rst_n]
+# core_rst_n has no clock outside the chip, so a hold check on it means nothing.
+set_false_path -hold -from [get_ports core_rst_n]
+# The wire from ctl_rst_n to its synchronizer stays within one ctl_clk period.
+set_max_delay -ignore_clock_latency 1785.6 -from [get_ports ctl_rst_n]
+# ctl_rst_n has no clock outside the chip, so a hold check on it means nothing.
+set_false_path -hold -from [get_ports ctl_rst_n]
+
+# Port budgets on core_clk
+# The tester drives and samples the chains with 40% of the cycle on each side.
+# Functional ports hold still while the chains shift, but they get the same
+# budget so that every register input has a constrained path.
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {s_axis_sa*_tdata* s_axis_sa*_tvalid s_axis_sa*_tuser m_axis_beam_tready dly_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_outputs [get_ports {s_axis_sa*_tready m_axis_beam_tdata* m_axis_beam_tvalid m_axis_beam_tlast dly_valid dly_index* dly_samples* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Port budgets on ctl_clk
+set ctl_outside [at_mean_arrival ctl_clk]
+set ctl_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready scan_in[10]}]
+set ctl_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid scan_out[10]}]
+set_input_delay {*}$ctl_outside -max 4000 $ctl_inputs
+set_input_delay {*}$ctl_outside -min 0 $ctl_inputs
+set_output_delay {*}$ctl_outside -max 4000 $ctl_outputs
+set_output_delay {*}$ctl_outside -min 0 $ctl_outputs

@@ -1,0 +1,62 @@
+# dbf_subarray partition
+
+export DESIGN_NAME     = dbf_subarray
+export DESIGN_NICKNAME = dbf_subarray
+export PLATFORM        = asap7
+
+FLOW_DIR ?= $(realpath $(dir $(DESIGN_CONFIG))/..)
+MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64 fakeram7_256x32
+
+# Synthesis
+export VERILOG_FILES            ?= $(SUBARRAY_VERILOG_FILES)
+export SDC_FILE                  = $(FLOW_DIR)/constraints/dbf_subarray_func.sdc
+export SYNTH_HDL_FRONTEND        = slang
+export SYNTH_SCRIPT              = $(FLOW_DIR)/synth.tcl
+export CLOCK_GATE_MIN_FLOPS      = 8
+export CORNER                    = WC
+export SYNTH_HIERARCHICAL        = 1
+export SYNTH_MINIMUM_KEEP_SIZE   = 0
+export ADDER_MAP_FILE            =
+# ABC against -noabc on the partition: 65,700 cells and 22.5% SLVT against
+# 68,500 and 29.3%, and -331 ps against -432 ps at placement. Only ABC keeps
+# SLVT under 28% of the cells.
+export SYNTH_ARGS               ?=
+export ASAP7_USE_VT             ?= LVT RVT SLVT
+
+# Macros
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(MACRO_LEF_DIR)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(MACRO_LIB_DIR)/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+include $(FLOW_DIR)/subarray/outline.mk
+export DIE_AREA = 0 0 $(SUBARRAY_WIDTH) $(SUBARRAY_HEIGHT)
+export CORE_AREA = $(SUBARRAY_MARGIN) $(SUBARRAY_MARGIN) \
+  $(shell awk 'BEGIN { printf "%.3f %.3f", $(SUBARRAY_WIDTH) - $(SUBARRAY_MARGIN), $(SUBARRAY_HEIGHT) - $(SUBARRAY_MARGIN) }')
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/subarray/place_macros.tcl
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 0.54
+export POST_TAPCELL_TCL     = $(FLOW_DIR)/short_rows.tcl
+export PDN_TCL              = $(FLOW_DIR)/subarray/pdn.tcl
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/subarray/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# Placement
+export SCAN_EN_FREE       = 1
+export GPL_TIMING_DRIVEN  = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export PLACE_DENSITY     ?= 0.62
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,13 @@
+# Synthesis: the ORFS script with clock gating ahead of flip-flop mapping
+
+# Yosys's clockgate pass turns each group of enabled flip-flops into an ICG and
+# plain flip-flops. ORFS has no hook between its fine mapping and dfflibmap, so
+# we define dfflibmap here: "yosys -import" in the ORFS preamble keeps a command
+# that already exists. The ICG's test enable is tied low here and moved to
+# scan_en by the scan step.
+proc dfflibmap {args} {
+  yosys clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+  yosys dfflibmap {*}$args
+}
+
+source $::env(SCRIPTS_DIR)/synth.tcl

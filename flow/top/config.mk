@@ -1,0 +1,76 @@
+# dbf_top, with the four dbf_subarray partitions as one hardened block
+
+export DESIGN_NAME     = dbf_top
+export DESIGN_NICKNAME = dbf_top
+export PLATFORM        = asap7
+
+FLOW_DIR ?= $(realpath $(dir $(DESIGN_CONFIG))/..)
+MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+# The partition-only SRAMs are loaded too, because their wrappers are among
+# the RTL that read_slang reads.
+MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64 fakeram7_256x32
+SUBARRAY_VIEWS ?= $(FLOW_DIR)/../build/flow/views/dbf_subarray
+
+# Synthesis
+export VERILOG_FILES            ?= $(TOP_VERILOG_FILES)
+export SDC_FILE                  = $(FLOW_DIR)/constraints/dbf_top_func.sdc
+export SYNTH_HDL_FRONTEND        = slang
+export SYNTH_SCRIPT              = $(FLOW_DIR)/synth.tcl
+export CLOCK_GATE_MIN_FLOPS      = 8
+export CORNER                    = WC
+export SYNTH_HIERARCHICAL        = 1
+export SYNTH_MINIMUM_KEEP_SIZE   = 0
+export ADDER_MAP_FILE            =
+# ABC as at the partition. With SLVT offered, ABC made 36.7% of the top's
+# cells SLVT, over the 28% limit, so the top maps to LVT and RVT only.
+export SYNTH_ARGS               ?=
+export ASAP7_USE_VT             ?= LVT RVT
+
+# Macros and the partition
+# Synthesis keeps dbf_subarray as a black box from its RTL ports, so that the
+# top synthesizes before the partition's views exist. OpenROAD takes the views.
+export SYNTH_BLACKBOXES = dbf_subarray
+MACRO_LIBS = $(foreach m,$(MACROS),$(MACRO_LIB_DIR)/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(MACRO_LEF_DIR)/$(m).lef) $(SUBARRAY_VIEWS)/dbf_subarray.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SUBARRAY_VIEWS)/dbf_subarray_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SUBARRAY_VIEWS)/dbf_subarray_fast.lib
+
+# Floorplan
+# A 3:1 die of height H = partition height + 4 um south channel + 8 um north
+# channel. The partitions sit in a row on the south edge with 4 um channels,
+# and the top region between u_sa1 and u_sa2 is 3H - 4w - 16 wide.
+include $(FLOW_DIR)/subarray/outline.mk
+TOP_HEIGHT = $(shell awk 'BEGIN { printf "%.3f", $(SUBARRAY_HEIGHT) + 12 }')
+TOP_WIDTH  = $(shell awk 'BEGIN { printf "%.3f", 3 * ($(SUBARRAY_HEIGHT) + 12) }')
+TOP_MARGIN = 1.080
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) \
+  $(shell awk 'BEGIN { printf "%.3f %.3f", $(TOP_WIDTH) - $(TOP_MARGIN), $(TOP_HEIGHT) - $(TOP_MARGIN) }')
+export PARTITION_SIZE = $(SUBARRAY_WIDTH) $(SUBARRAY_HEIGHT)
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/top/place_blocks.tcl
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 0.54
+export POST_TAPCELL_TCL     = $(FLOW_DIR)/short_rows.tcl
+export PDN_TCL              = $(FLOW_DIR)/top/pdn.tcl
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# Placement
+export SCAN_EN_FREE       = 1
+export GPL_TIMING_DRIVEN  = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export PLACE_DENSITY     ?= 0.60
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top/layer_rc.tcl

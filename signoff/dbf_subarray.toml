@@ -1,0 +1,63 @@
+include = "signoff/dbf_subarray.limits.toml"
+design = "designs/dbf_subarray.json"
+
+# Partition budgets are the project's own, derived from the top's wires (see the
+# partition SDC): 40% of the period on each side, leaving the channel wire
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[files]
+synth = "build/flow/results/asap7/dbf_subarray/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/dbf_subarray/base/6_final.odb"
+gds = "build/flow/results/asap7/dbf_subarray/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dbf_subarray_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dbf_subarray_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched in the layout"
