@@ -83,7 +83,10 @@
       "+test=lock",
       "+test=backpressure",
       "+test=delay",
-      "+test=config"
+      "+test=config",
+      "+test=overflow",
+      "+test=steps",
+      "+test=slope"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,6 +61,16 @@ BEAM_LAST = 590
 WRITE_LANDING = (0, 80)
 DECISION_MARGIN = 8
 
+# Re-framing. A partition frees the slot of block b-1 when frame b has read it, and the top takes
+# the beat counts a few cycles before it decides. The frame grid and the spacing are those of
+# the specification.
+SLOT_RELEASE = 64
+LOCK_MARGIN = 60
+RESTART_LATENCY = 3
+COUNT_SPREAD = 8
+FRAME_GRID = 128
+MIN_SPACING = 512
+
 # Error formula. We take R minus the power, so that W + Δ descends the CMA cost, and shift
 # by 7 rather than 15, so that the error fills its 16 bits and the default MU_SHIFT of 8
 # gives increments that do not round to zero. ERROR_DESCENT = False with ERROR_SHIFT = 15
@@ -327,6 +337,19 @@ class Request:
 
 
 @dataclass
+class Reframing:
+    epoch: int
+    frame: int
+    time: float
+    largest: int
+    sync_beat: int
+    missed: int
+    counted: bool
+    overflow: tuple = None
+    cancelled: list = field(default_factory=list)
+
+
+@dataclass
 class Frame:
     epoch: int
     index: int
@@ -378,13 +401,15 @@ class DbfModel:
     samples_i, samples_q: (beats, 4) integers; tuser: (beats,) with bit k for subarray k.
     writes: (block, address, data), block -1 for the writes before traffic, taken in order
     after the tlast of beam block `block`. reads: (block, address) likewise. pause:
-    (subarray, start beat, cycles) or None. delay_hold: cycles the front end holds
+    (subarray, start beat, cycles) or None. shifts: more (subarray, first beat, cycles) changes
+    of one stream's timing; a positive one is a pause, and a negative one is a lead that the
+    stream gains at one beat every two cycles. delay_hold: cycles the front end holds
     dly_ready low after dly_valid rises. ramp_commands: (subarray, cycle, samples) given
     straight to a partition's ramp port, for studies of the step alone.
     """
 
     def __init__(self, samples_i, samples_q, tuser=None, writes=(), reads=(), pause=None,
-                 delay_hold=0, keep_frames=True, error_descent=ERROR_DESCENT,
+                 shifts=(), delay_hold=0, keep_frames=True, error_descent=ERROR_DESCENT,
                  error_shift=ERROR_SHIFT, ramp_commands=()):
         self.samples_i = np.asarray(samples_i, dtype=np.int64)
         self.samples_q = np.asarray(samples_q, dtype=np.int64)
@@ -392,7 +417,7 @@ class DbfModel:
         if tuser is None:
             tuser = np.zeros(self.beats, dtype=np.int64)
         self.tuser = np.asarray(tuser, dtype=np.int64)
-        self.pause = pause
+        self.shifts = ([pause] if pause is not None else []) + list(shifts)
         self.delay_hold = delay_hold
         self.keep_frames = keep_frames
         self.error_descent = error_descent
@@ -414,8 +439,9 @@ class DbfModel:
         self.windows = []
         self.reports = []
         self.requests = []
-        self.lock_losses = []
-        self.unlocked = []
+        self.reframings = []
+        self.overflows = []
+        self.locked_spans = []
         self.clears = []
         self.delay_unit = delay.DelayRequests(lambda cycle: cycle + self.delay_hold)
         self.epoch = 0
@@ -436,11 +462,21 @@ class DbfModel:
 
     def present_time(self, subarray, beat):
         lag = 0
-        if self.pause is not None:
-            paused, start, cycles = self.pause
-            if subarray == paused and beat >= start:
-                lag = cycles
+        for shifted, first, cycles in self.shifts:
+            if subarray == shifted and beat >= first:
+                lag += cycles if cycles >= 0 else -min(-cycles, 2 * (beat - first))
         return BEAT_CYCLES * beat + lag
+
+    def beats_before(self, subarray, time):
+        low = 0
+        high = self.beats
+        while low < high:
+            middle = (low + high) // 2
+            if self.present_time(subarray, middle) < time:
+                low = middle + 1
+            else:
+                high = middle
+        return low
 
     def ready_time(self, beat):
         return max(self.present_time(k, beat) for k in range(SUBARRAYS)) + READY_LATENCY
@@ -466,20 +502,31 @@ class DbfModel:
             return ID_VALUE
         if address in REGISTER_MASK:
             return self.registers.value(address, time, decision=False)
+        losses = [r for r in self.reframings if r.counted and cleared < r.time <= time]
         if address == ADDR_STATUS:
-            locked = (time >= self.first_start
-                      and not any(low <= time < high for low, high in self.unlocked))
-            lost = any(cleared < loss[2] <= time for loss in self.lock_losses)
-            return int(locked) | int(lost) << 1 | int(self.step_pending(time)) << 5
+            locked = self.locked_at(time)
+            overflow = any(cleared < t <= time for t, _, _ in self.overflows)
+            return (int(locked) | int(bool(losses)) << 1 | int(overflow) << 2
+                    | int(self.step_pending(time)) << 5)
         if address == ADDR_LOCK_LOSS_COUNT:
-            return min(sum(1 for loss in self.lock_losses if cleared < loss[2] <= time), 0xFFFF)
+            return min(len(losses), 0xFFFF)
         if address == ADDR_MISSED_BLOCKS:
-            raise NotImplementedError("MISSED_BLOCKS depends on how the top counts slots")
+            return min(sum(r.missed for r in self.reframings if cleared < r.time <= time),
+                       0xFFFF)
         if address == ADDR_DROPPED_BLOCKS:
             return 0
         if address == ADDR_DELAY_STEPS:
             return min(sum(1 for r in self.requests if cleared < r.handshake <= time), 0xFFFF)
         return 0
+
+    def locked_at(self, time):
+        """STATUS.locked: from the cycle in which all four hold a complete block to a loss."""
+        for low, high in self.locked_spans:
+            if min(abs(time - low), abs(time - high)) <= LOCK_MARGIN:
+                raise TimingError(f"STATUS read at {time} is too close to a change of lock")
+            if low <= time < high:
+                return True
+        return False
 
     def step_pending(self, time):
         for request in self.requests:
@@ -495,10 +542,22 @@ class DbfModel:
 
     def run(self):
         self.epoch_start = self.ready_time(BLOCK - 1) + START_WAIT
-        self.first_start = self.epoch_start
+        self.grid = self.epoch_start
+        self.last_start = None
+        self.locked_spans.append([self.ready_time(BLOCK - 1), math.inf])
         f = 0
+        checked = -math.inf
         while self.epoch_origin + BLOCK * (f + 1) <= self.beats:
             due = self.frame_start(f)
+            overflow = self._overflow(f, checked, due - 1)
+            checked = due - 1
+            if overflow is not None:
+                time, k, beat = overflow
+                self.overflows.append((time + RESTART_LATENCY, k, beat))
+                self._lose_lock(f, time + RESTART_LATENCY, (k, beat))
+                f = 0
+                checked = -math.inf
+                continue
             ready = self.ready_time(self.epoch_origin + BLOCK * f + BLOCK - 1)
             if abs(ready - (due - 1)) <= 4:
                 raise TimingError(f"block {f} of epoch {self.epoch} is ready at {ready}, "
@@ -506,37 +565,104 @@ class DbfModel:
             if ready > due - 1:
                 self._lose_lock(f, due - 1)
                 f = 0
+                checked = -math.inf
                 continue
             self._frame(f)
+            self.last_start = due
             f += 1
         self.delay_unit.finish()
         for block, address, time in self.read_times:
             self.reads.append((block, address, self._read(address, time)))
         return self
 
-    def _lose_lock(self, frame, check_time):
-        # We re-frame on a block boundary at least 64 beats ahead of the furthest partition,
-        # so the sync beat does not hang on the exact cycle of the check.
-        largest = max(sum(1 for beat in range(self.beats)
-                          if self.present_time(k, beat) < check_time)
-                      for k in range(SUBARRAYS))
-        remainder = largest % BLOCK
-        if remainder < 2 or remainder > BLOCK - 2:
-            raise TimingError(f"beat count {largest} at the lock check is near a block edge")
-        sync_beat = (largest + 127) & ~63
+    def _overflow(self, f, after, until):
+        """First overflow in (after, until], as (time, subarray, beat), or None.
+
+        Block m of a partition overflows when its first beat arrives while blocks m-3 to m-1
+        hold the three slots, that is before frame m-2 has released block m-3.
+        """
+        found = None
+        for k in range(SUBARRAYS):
+            m = max(3, f - 2)
+            while self.epoch_origin + BLOCK * m < self.beats:
+                beat = self.epoch_origin + BLOCK * m
+                time = self.present_time(k, beat)
+                if time > until + DECISION_MARGIN:
+                    break
+                release = self.frame_start(m - 2) + SLOT_RELEASE
+                if m - 2 < f or release <= until:
+                    if abs(time - release) <= DECISION_MARGIN:
+                        raise TimingError(f"block {m} of subarray {k} starts at {time}, too "
+                                          f"close to the release of its slot at {release}")
+                    overflowing = time < release
+                else:
+                    overflowing = True
+                if overflowing and time > after:
+                    if abs(time + RESTART_LATENCY - until) <= DECISION_MARGIN:
+                        raise TimingError(f"overflow of subarray {k} at {time} is too close "
+                                          f"to the check at {until}")
+                    if time <= until and (found is None or time < found[0]):
+                        found = (time, k, beat)
+                    break
+                m += 1
+        return found
+
+    def _lose_lock(self, frame, check_time, overflow=None):
+        """Re-framing decided in check_time, with frames 0 to frame-1 of the epoch started.
+
+        The sync beat is the first multiple of 64 at least 64 beats ahead of the furthest
+        partition. We take the counts over a short span before the decision, and the sync beat
+        must not depend on where in that span the top sampled them. An overflowing partition
+        stops at the first beat of a block, so its count is safe on the block edge.
+        """
+        low = max(self.beats_before(k, check_time - COUNT_SPREAD) for k in range(SUBARRAYS))
+        high = max(self.beats_before(k, check_time) for k in range(SUBARRAYS))
+        if overflow is not None:
+            high = max([self.beats_before(k, check_time) for k in range(SUBARRAYS)
+                        if k != overflow[0]] + [overflow[1]])
+        sync_beat = (high + 127) & ~63
+        if (low + 127) & ~63 != sync_beat:
+            raise TimingError(f"beat counts {low} to {high} at the re-framing in {check_time} "
+                              f"cross a block edge")
+        cancelled = []
         for subarray in self.subarrays:
             if subarray.step is not None:
                 raise NotImplementedError("re-framing with a delay step in progress")
+            cancelled += list(subarray.windows.values())
             subarray.windows = {}
             subarray.swaps = {}
             subarray.products = {}
             subarray.anchor = 3
             subarray.move_at = None
-        self.lock_losses.append((self.epoch, frame, check_time, largest, sync_beat))
+
+        # Lock is held from the ready of the epoch's first block, and only a loss while it is
+        # held counts. Each block between the last framed block and the sync beat is missed.
+        span = self.locked_spans[-1]
+        counted = span[0] <= check_time < span[1]
+        if counted:
+            span[1] = check_time
+        missed = (sync_beat - self.epoch_origin) // BLOCK - frame
+        self.reframings.append(Reframing(self.epoch, frame, check_time, high, sync_beat,
+                                         missed, counted, overflow, cancelled))
+
+        # The new first frame starts on the transforms' grid, at least 512 cycles after the
+        # last frame start, and 32 cycles after all four hold its block. Only the estimate of
+        # the ready time can put it on the wrong grid cycle.
+        ready = self.ready_time(sync_beat + BLOCK - 1)
+        estimate = ready + START_WAIT
+        spacing = -math.inf if self.last_start is None else self.last_start + MIN_SPACING
+        offset = (estimate - self.grid) % FRAME_GRID
+        if estimate >= spacing - 4 and (offset <= 4 or offset >= FRAME_GRID - 4):
+            raise TimingError(f"the re-lock at {estimate} is too close to the frame grid")
+        earliest = max(estimate, spacing)
         self.epoch += 1
         self.epoch_origin = sync_beat
-        self.epoch_start = self.ready_time(sync_beat + BLOCK - 1) + START_WAIT
-        self.unlocked.append((check_time, self.epoch_start))
+        self.epoch_start = earliest + (self.grid - earliest) % FRAME_GRID
+        self.locked_spans.append([ready, math.inf])
+
+    @property
+    def lock_losses(self):
+        return [r for r in self.reframings if r.counted]
 
     def _frame(self, f):
         start = self.frame_start(f)

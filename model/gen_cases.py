@@ -13,20 +13,28 @@ import scenario
 from scenario import Path
 
 PARAM_SLOTS = 16
+MAX_SHIFTS = 8
+MAX_REFRAMINGS = 8
 NO_PAUSE = 0xFFFFFFFF
 BEFORE_TRAFFIC = -1
 KIND_WRITE = 0x01
 KIND_REQUEST = 0x02
 KIND_READ = 0x03
 
+BLOCK_BEATS = model.BLOCK
+
 # A mark this many beats into its block, so that the step does not start on a block edge
 MARK_OFFSET = 21
 MARK_MARGIN = 128
+INPUT_CYCLES = 130
 
 WORKLOAD_PATHS = [Path(0.0, 1.0, 0.0), Path(0.4, 0.9, 1.0), Path(-0.3, 1.1, 2.5),
                   Path(0.7, 0.8, -1.2)]
 DELAY_PATHS = [Path(0.0, 1.0, 0.0), Path(0.2, 0.9, 1.0), Path(-0.2, 1.1, 2.5),
                Path(3.0, 1.0, -1.2)]
+STEPS_PATHS = [Path(2.0, 1.0, 0.0), Path(-3.0, 0.9, 1.0), Path(-5.0, 1.1, 2.5),
+               Path(2.0, 1.0, -1.2)]
+LOCK_READS = [model.ADDR_STATUS, model.ADDR_LOCK_LOSS_COUNT, model.ADDR_MISSED_BLOCKS]
 
 
 @dataclass
@@ -38,11 +46,33 @@ class CaseSpec:
     writes: list = field(default_factory=list)
     reads: list = field(default_factory=list)
     pause: tuple = None
+    shifts: list = field(default_factory=list)
     delay_hold: int = 0
     expect_requests: int = 0
     expect_lock_losses: int = 0
-    single_step: bool = False
+    expect_overflows: list = field(default_factory=list)
+    stray_marks: list = field(default_factory=list)
+    steps_before_freeze: int = None
     samples_per_symbol: int = 4
+
+
+def hiccup(subarray, block, cycles=180):
+    """A stream stalls near the end of a block and catches up at one beat every two cycles.
+
+    The stall is longer than any slack that the frame grid leaves before the check, so the
+    block is always late, and the stream is back in step before the new framing.
+    """
+    first = BLOCK_BEATS * block + 58
+    return [(subarray, first, cycles), (subarray, first + 1, -cycles)]
+
+
+def burst(subarray, first, back, lead=300, lag=40):
+    """A stream runs ahead at one beat every two cycles until it overflows, then waits.
+
+    It comes back 40 cycles behind the others, so that the next re-lock does not fall on the
+    edge of the frame grid.
+    """
+    return [(subarray, first, -lead), (subarray, back, lead + lag)]
 
 
 CASES = [
@@ -62,10 +92,25 @@ CASES = [
                      (46, model.ADDR_CONTROL, model.CONTROL_ADAPT)],
              reads=[(52, model.ADDR_MU_SHIFT), (52, model.ADDR_MODULUS),
                     (52, model.ADDR_CONTROL), (60, model.ADDR_STATUS)]),
-    CaseSpec("lock", 4, 64, WORKLOAD_PATHS,
-             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT)],
-             reads=[(58, model.ADDR_STATUS), (58, model.ADDR_LOCK_LOSS_COUNT)],
-             pause=(2, 64 * 20 + 17, 40), expect_lock_losses=1),
+    # One loss of lock for each subarray, with status and counters read after each re-lock and
+    # cleared after the first. The block of each loss keeps the re-framing clear of a
+    # gradient inverse, see reframing_hazards.
+    CaseSpec("lock", 4, 100, WORKLOAD_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT),
+                     (31, model.ADDR_CONTROL, model.CONTROL_ADAPT | model.CONTROL_CLEAR)],
+             reads=[(block, address) for block in (30, 50, 70, 85) for address in LOCK_READS],
+             pause=(1, 64 * 20 + 17, 40),
+             shifts=hiccup(2, 41) + hiccup(3, 62) + hiccup(0, 83),
+             expect_lock_losses=4),
+    # An overflow on each subarray in turn. Each burst starts where its overflow lands more
+    # than 200 cycles into a frame, see reframing_hazards.
+    CaseSpec("overflow", 7, 101, WORKLOAD_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT),
+                     (46, model.ADDR_CONTROL, model.CONTROL_ADAPT | model.CONTROL_CLEAR)],
+             reads=[(block, address) for block in (28, 45, 62, 80) for address in LOCK_READS],
+             shifts=(burst(3, 1150, 1295) + burst(0, 2490, 2635) + burst(1, 3770, 3915)
+                     + burst(2, 5050, 5195)),
+             expect_lock_losses=4, expect_overflows=[3, 0, 1, 2]),
     # The slope sum follows the power centroid of the taps, so the initial tap holds it near
     # tap 32. A small initial gain and the fastest stable step let subarray 3 drift past one
     # sample within the case. The threshold is raised once the request is out, so that the
@@ -76,7 +121,31 @@ CASES = [
                      (BEFORE_TRAFFIC, model.ADDR_MU_SHIFT, 5),
                      (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0400)],
              reads=[(76, model.ADDR_DELAY_STEPS), (76, model.ADDR_STATUS)],
-             delay_hold=64, expect_requests=1, single_step=True),
+             delay_hold=64, expect_requests=1, steps_before_freeze=1),
+    # Steps of three samples for subarrays 2 and 1, odd so that the ramp takes every angle.
+    # Marks that follow no request come on every subarray before the requests, two of them
+    # on subarray 1.
+    CaseSpec("steps", 6, 120, STEPS_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL,
+                      model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE),
+                     (BEFORE_TRAFFIC, model.ADDR_MU_SHIFT, 5),
+                     (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0400),
+                     (BEFORE_TRAFFIC, model.ADDR_DELAY_THRESHOLD, 0x28)],
+             reads=[(116, model.ADDR_DELAY_STEPS), (116, model.ADDR_STATUS)],
+             stray_marks=[(1, 64 * 6 + 30), (1, 64 * 25 + 3), (0, 64 * 12 + 50),
+                          (2, 64 * 14 + 7), (3, 64 * 16 + 11)],
+             delay_hold=64, expect_requests=2, steps_before_freeze=2),
+    # With an initial gain of 0x80 the slope sums stay small, so an error of a few units in
+    # their products moves the angle by several sixteenths of a sample. The threshold sits
+    # between the readings of windows 27 and 31 of subarray 3.
+    CaseSpec("slope", 1, 64, DELAY_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL,
+                      model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE),
+                     (BEFORE_TRAFFIC, model.ADDR_MU_SHIFT, 5),
+                     (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0080),
+                     (BEFORE_TRAFFIC, model.ADDR_DELAY_THRESHOLD, 0x0C)],
+             reads=[(60, model.ADDR_DELAY_STEPS), (60, model.ADDR_STATUS)],
+             delay_hold=64, expect_requests=1, steps_before_freeze=1),
 ]
 
 
@@ -91,10 +160,12 @@ def run(spec, writes, marks):
     steps = [(k, beat + model.STEP_NOTICE, samples) for k, beat, samples in marks]
     samples_i, samples_q = stimulus(spec, steps)
     tuser = np.zeros(len(samples_i), dtype=np.int64)
+    for k, beat in spec.stray_marks:
+        tuser[beat] |= 1 << k
     for k, beat, _ in marks:
         tuser[beat] |= 1 << k
     result = model.DbfModel(samples_i, samples_q, tuser, writes=writes, reads=spec.reads,
-                            pause=spec.pause, delay_hold=spec.delay_hold,
+                            pause=spec.pause, shifts=spec.shifts, delay_hold=spec.delay_hold,
                             keep_frames=False).run()
     return result, samples_i, samples_q, tuser
 
@@ -116,17 +187,49 @@ def place(spec):
         if not unmarked:
             return writes, marks, result, samples_i, samples_q, tuser
         request = unmarked[0]
-        if request.epoch != result.epoch or result.lock_losses:
+        if request.epoch != result.epoch or result.reframings:
             raise NotImplementedError("delay request in a case that re-frames")
         earliest = math.ceil((request.handshake + 1 + MARK_MARGIN) / model.BEAT_CYCLES)
-        block = -(-earliest // model.BLOCK)
+        block = max(-(-earliest // model.BLOCK), deadline_block(request))
         beat = model.BLOCK * block + MARK_OFFSET
         if beat + model.STEP_NOTICE >= len(samples_i):
             return writes, marks, result, samples_i, samples_q, tuser
         marks.append((request.subarray, beat, request.samples))
-        if spec.single_step and len(marks) == 1:
+        if len(marks) == spec.steps_before_freeze:
             writes.append((request.window + 9, model.ADDR_DELAY_THRESHOLD, 0xFF))
     raise RuntimeError(f"{spec.name}: event placement did not settle")
+
+
+def reframing_hazards(result):
+    """Re-framings that the committed cases still avoid, though the specification allows them.
+
+    Both used to fail on the RTL and were fixed there; cases that reach them are still to be
+    added to the bench.
+
+    A re-framing in the first 130 cycles of a frame leaves that frame's input and slot release
+    running into the new framing, and one late in the block in which an updating window's
+    gradient inverse starts trips the partition's check of the transform slots. The end of
+    the stream is a loss of lock as well.
+    """
+    starts = {(frame.epoch, frame.index): frame.start for frame in result.frames}
+
+    def inverse_runs(windows, block):
+        return any(window.end == block - 3 and window.updates for window in windows)
+
+    found = []
+    for r in result.reframings:
+        if r.frame == 0:
+            continue
+        cycle = r.time - starts[(r.epoch, r.frame - 1)]
+        if cycle < INPUT_CYCLES:
+            found.append(f"re-framing at cycle {cycle} of frame {r.frame - 1} of epoch {r.epoch}")
+        elif inverse_runs(r.cancelled, r.frame - 1):
+            found.append(f"re-framing while block {r.frame - 1} of epoch {r.epoch} starts a "
+                         f"gradient inverse")
+    last = result.frames[-1].index
+    if inverse_runs([w for s in result.subarrays for w in s.windows.values()], last):
+        found.append(f"end of the stream while block {last} starts a gradient inverse")
+    return found
 
 
 def deadline_block(request):
@@ -154,8 +257,24 @@ def build(spec):
     if len(result.lock_losses) != spec.expect_lock_losses:
         raise RuntimeError(f"{spec.name}: {len(result.lock_losses)} lock losses, "
                            f"expected {spec.expect_lock_losses}")
+    hazards = reframing_hazards(result)
+    if hazards:
+        raise RuntimeError(f"{spec.name}: " + "; ".join(hazards))
+    if len(result.reads) != len(spec.reads):
+        raise RuntimeError(f"{spec.name}: {len(spec.reads) - len(result.reads)} reads follow "
+                           f"a beam block that the case does not reach")
+    overflows = [k for _, k, _ in result.overflows]
+    if overflows != spec.expect_overflows:
+        raise RuntimeError(f"{spec.name}: overflows on subarrays {overflows}, "
+                           f"expected {spec.expect_overflows}")
     if any(request.subarray not in {k for k, _, _ in marks} for request in result.requests):
         raise RuntimeError(f"{spec.name}: a request has no mark in the stream")
+    stray = set(spec.stray_marks)
+    for subarray in result.subarrays:
+        for step in subarray.steps:
+            if (step.subarray, step.mark_beat) in stray:
+                raise RuntimeError(f"{spec.name}: the stray mark at beat {step.mark_beat} of "
+                                   f"subarray {step.subarray} was taken for a step")
 
     # Events in the order the testbench takes them
     events = []
@@ -176,6 +295,15 @@ def build(spec):
     params = [len(samples_i), len(result.beam) * model.BLOCK, len(events),
               pause[0], pause[1], pause[2], spec.delay_hold, spec.seed]
     params += [0] * (PARAM_SLOTS - len(params))
+
+    # Stream shifts after the pause, and the sync beat of every re-framing
+    if len(spec.shifts) > MAX_SHIFTS or len(result.reframings) > MAX_REFRAMINGS:
+        raise RuntimeError(f"{spec.name}: more shifts or re-framings than params.hex holds")
+    params.append(len(spec.shifts))
+    for shift in spec.shifts + [(0, 0, 0)] * (MAX_SHIFTS - len(spec.shifts)):
+        params += list(shift)
+    params.append(len(result.reframings))
+    params += [r.sync_beat for r in result.reframings]
 
     return {
         "params.hex": [f"{value & 0xFFFFFFFF:08X}" for value in params],
@@ -201,8 +329,12 @@ def summary(spec, result, writes, marks):
     for request, (k, beat, samples) in zip(result.requests, marks):
         lines.append(f"  request subarray {request.subarray} d = {request.samples} from "
                      f"window {request.window}, mark at beat {beat}")
-    for loss in result.lock_losses:
-        lines.append(f"  lock lost at frame {loss[1]}, sync beat {loss[4]}")
+    for r in result.reframings:
+        cause = "lock lost" if r.counted else "re-framed"
+        if r.overflow is not None:
+            cause += f" by an overflow of subarray {r.overflow[0]} at beat {r.overflow[1]}"
+        lines.append(f"  {cause} at frame {r.frame} of epoch {r.epoch}, sync beat "
+                     f"{r.sync_beat}, {r.missed} blocks missed")
     return "\n".join(lines)
 
 

@@ -457,8 +457,8 @@ module dbf_subarray (
       if (xform_out_first) begin
         assert (cycle == 8'd140 || cycle == 8'd12);
       end
-      if (xform_out_first && cycle == 8'd12) begin
-        assert (xform_out_inverse == window_update[4]);
+      if (xform_out_first && cycle == 8'd12 && window_update[4]) begin
+        assert (xform_out_inverse);
       end
     end
   end

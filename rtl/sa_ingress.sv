@@ -120,12 +120,14 @@ module sa_ingress (
 
   assign waiting_next = waiting + {1'b0, block_complete} - {1'b0, frm_start};
 
+  // A frame started before a re-framing still releases its old slot, after the slots were
+  // cleared, so a release with no slot occupied is ignored.
   always_ff @(posedge clk) begin
     if (!rst_n || frm_restart) begin
       occupied <= 2'd0;
       waiting <= 2'd0;
     end else begin
-      occupied <= occupied + {1'b0, block_taken} - {1'b0, slot_release};
+      occupied <= occupied + {1'b0, block_taken} - {1'b0, slot_release && occupied != 2'd0};
       waiting <= waiting_next;
     end
   end
@@ -242,7 +244,6 @@ module sa_ingress (
     if (rst_n && !frm_restart) begin
       assert (count_next <= 3'(DEPTH));
       assert (!frm_start || waiting != 2'd0);
-      assert (!(slot_release && occupied == 2'd0));
     end
   end
 

@@ -319,9 +319,15 @@ module sa_sched (
     end else if (frm_restart) begin
       block_framed <= advance ? {2'b00, block_framed[0], 1'b0} : {2'b00, block_framed[1:0]};
     end
+    if (!rst_n) begin
+      first_frame <= 1'b0;
+    end else if (frm_start) begin
+      first_frame <= !running;
+    end else if (advance) begin
+      first_frame <= 1'b0;
+    end
     if (!rst_n || frm_restart) begin
       block_index <= 10'd0;
-      first_frame <= 1'b0;
       block_opens <= 4'd0;
       block_closes <= 4'd0;
       window_updates <= 9'd0;
@@ -338,7 +344,6 @@ module sa_sched (
         if (!running) begin
           block_index <= 10'd0;
         end
-        first_frame <= !running;
         block_framed[0] <= 1'b1;
         block_opens[0] <= new_position == 2'd0;
         block_closes[0] <= closes;
@@ -347,7 +352,6 @@ module sa_sched (
         clean <= clean_now;
       end else if (advance) begin
         block_index <= block_index + 10'd1;
-        first_frame <= 1'b0;
         block_framed <= {block_framed[2:0], 1'b0};
         block_opens <= {block_opens[2:0], 1'b0};
         block_closes <= {block_closes[2:0], 1'b0};
@@ -496,8 +500,9 @@ module sa_sched (
   logic        select_scratch_high;
   logic [23:0] frame_high;
 
+  // A frame started before a re-framing keeps its input, so these clear with reset only
   always_ff @(posedge clk) begin
-    if (!rst_n || frm_restart) begin
+    if (!rst_n) begin
       xform_first <= 1'b0;
       xform_inverse <= 1'b0;
       select_frame <= 1'b0;

@@ -85,17 +85,21 @@ module sa_sched_step (
   // after it is w = beta + 1 when the step starts the block and beta + 2 otherwise, and the
   // ramp window ends at w - 6. A step that is already too close, as after a re-framing, gets
   // the earliest window that the schedule can still run.
-  logic [15:0] step_offset;
-  logic [9:0]  step_block;
-  logic [9:0]  window_end;
-  logic [9:0]  earliest;
-  logic        too_late;
+  // The step is measured from the current block, not from the framing's first beat, so the
+  // 16-bit beat count may wrap any number of times during a long framing.
+  logic [15:0]        block_base;
+  logic signed [15:0] step_ahead;
+  logic [9:0]         step_block;
+  logic [9:0]         window_end;
+  logic [9:0]         earliest;
+  logic               too_late;
 
-  assign step_offset = step_beat - frame_base;
-  assign step_block = step_offset[15:6];
-  assign window_end = step_block + ((step_offset[5:0] == 6'd0) ? 10'd1 : 10'd2) - 10'd6;
+  assign block_base = frame_base + {block_index, 6'd0};
+  assign step_ahead = signed'(step_beat - block_base);
+  assign step_block = block_index + 10'(step_ahead >>> 6);
+  assign window_end = step_block + ((step_ahead[5:0] == 6'd0) ? 10'd1 : 10'd2) - 10'd6;
   assign earliest = running ? block_index + 10'd6 : 10'd0;
-  assign too_late = step_offset[15] || signed'(10'(window_end - earliest)) < 10'sd0;
+  assign too_late = step_ahead < 16'sd0 || signed'(10'(window_end - earliest)) < 10'sd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -151,6 +151,7 @@ module dbf_beam_checker
             fail($sformatf("cycle %0d: block %0d cut after %0d beats although the receiver never stalled for long",
                            cycle, current_block, current_beat));
           end
+          $display("cycle %0d: beam block %0d cut after %0d beats", cycle, current_block, current_beat);
           cut_blocks = cut_blocks + 1;
           after_cut = 1'b1;
           end_block(1'b0);

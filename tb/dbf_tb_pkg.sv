@@ -47,10 +47,16 @@ package dbf_tb_pkg;
   localparam logic [31:0] BEAM_CUT = 32'h8000_8000;
 
   // Case files
-  localparam int MAX_BEATS = 16384;
-  localparam int MAX_BEAM = 16384;
+  localparam int MAX_BEATS = 40960;
+  localparam int MAX_BEAM = 40960;
   localparam int MAX_EVENTS = 512;
-  localparam int PARAM_WORDS = 32;
+  localparam int PARAM_WORDS = 64;
+
+  // params.hex slots after the sixteen fixed ones
+  localparam int PARAM_SHIFTS = 16;
+  localparam int MAX_SHIFTS = 8;
+  localparam int PARAM_REFRAMINGS = PARAM_SHIFTS + 1 + 3 * MAX_SHIFTS;
+  localparam int MAX_REFRAMINGS = 8;
   localparam int BLOCK_BEATS = 64;
   localparam int BLOCK_CYCLES = 256;
 

@@ -9,6 +9,15 @@ module dbf_top_tb;
   localparam int LONG_STALL = 128;
   localparam int CTL_RESET_BLOCK = 6;
 
+  // STATUS.locked rises within LOCK_LATENCY cycles after all four streams complete the first
+  // block of a framing, and the frame starts no earlier than 32 cycles after that. It stays
+  // low while that block is collected, and high for the block period after the rise.
+  localparam int LOCK_LATENCY = 14;
+  localparam int START_WAIT = 32;
+  localparam int LOCK_QUIET = 200;
+  localparam int LOCK_HELD = 256;
+  localparam int MAX_POLLS = 16384;
+
   // Clocks, resets and the windows in which the ports must stay idle. Static processes sample
   // on the rising edge like flops. Procedures with waits act on the falling edge and read the
   // design's AXI4-Lite outputs only through copies taken on the rising edge, because Verilator
@@ -223,6 +232,12 @@ module dbf_top_tb;
   int pause_stream = -1;
   int pause_beat = 0;
   int pause_cycles = 0;
+  int shift_total = 0;
+  int shift_stream [0:MAX_SHIFTS];
+  int shift_first [0:MAX_SHIFTS];
+  int shift_cycles [0:MAX_SHIFTS];
+  int reframing_total = 0;
+  int sync_beat [0:MAX_REFRAMINGS-1];
   int delay_hold = 0;
   logic [31:0] random_state = 32'h1;
   int events_done = 0;
@@ -273,6 +288,32 @@ module dbf_top_tb;
     pause_beat = params[4];
     pause_cycles = params[5];
     delay_hold = params[6];
+
+    // Stream shifts: the pause first, then the list that follows the fixed slots
+    shift_total = 0;
+    if (pause_stream >= 0) begin
+      shift_stream[0] = pause_stream;
+      shift_first[0] = pause_beat;
+      shift_cycles[0] = pause_cycles;
+      shift_total = 1;
+    end
+    if (params[PARAM_SHIFTS] > MAX_SHIFTS || params[PARAM_REFRAMINGS] > MAX_REFRAMINGS) begin
+      fail($sformatf("params.hex lists %0d shifts and %0d re-framings, over the bench's %0d and %0d",
+                     params[PARAM_SHIFTS], params[PARAM_REFRAMINGS], MAX_SHIFTS, MAX_REFRAMINGS));
+    end
+    for (int i = 0; i < params[PARAM_SHIFTS]; i++) begin
+      if (params[PARAM_SHIFTS + 1 + 3 * i] > 3) begin
+        fail($sformatf("params.hex shifts subarray %0d", params[PARAM_SHIFTS + 1 + 3 * i]));
+      end
+      shift_stream[shift_total] = params[PARAM_SHIFTS + 1 + 3 * i];
+      shift_first[shift_total] = params[PARAM_SHIFTS + 2 + 3 * i];
+      shift_cycles[shift_total] = $signed(params[PARAM_SHIFTS + 3 + 3 * i]);
+      shift_total = shift_total + 1;
+    end
+    reframing_total = params[PARAM_REFRAMINGS];
+    for (int r = 0; r < reframing_total; r++) begin
+      sync_beat[r] = params[PARAM_REFRAMINGS + 1 + r];
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = params[7];
     end
@@ -293,8 +334,8 @@ module dbf_top_tb;
         fail($sformatf("events.hex line %0d has kind %02h", i + 1, events[i][63:56]));
       end
     end
-    $display("case %s: %0d beats, %0d beam blocks, %0d events, pause %0d, delay hold %0d",
-             folder, beat_total, params[1] / BLOCK_BEATS, event_total, pause_stream, delay_hold);
+    $display("case %s: %0d beats, %0d beam blocks, %0d events, %0d stream shifts, %0d re-framings, delay hold %0d",
+             folder, beat_total, params[1] / BLOCK_BEATS, event_total, shift_total, reframing_total, delay_hold);
   endtask
 
   function automatic logic [31:0] next_random();
@@ -348,10 +389,43 @@ module dbf_top_tb;
     end
   end
 
-  // The paused stream offers its beats from the pause on that many cycles late
-  function automatic int due_cycle(int k, int beat);
-    return cadence_start + 4 * beat + (k == pause_stream && beat >= pause_beat ? pause_cycles : 0);
+  // A pause delays a stream's beats from its first beat on. A negative shift is a lead that the
+  // stream gains at one beat every two cycles, which the partition must take without a stall.
+  function automatic int stream_lag(int k, int beat);
+    int lag;
+    int gained;
+    lag = 0;
+    for (int i = 0; i < shift_total; i++) begin
+      if (shift_stream[i] == k && beat >= shift_first[i]) begin
+        if (shift_cycles[i] >= 0) begin
+          lag = lag + shift_cycles[i];
+        end else begin
+          gained = 2 * (beat - shift_first[i]);
+          lag = lag - (gained < -shift_cycles[i] ? gained : -shift_cycles[i]);
+        end
+      end
+    end
+    return lag;
   endfunction
+
+  function automatic int due_cycle(int k, int beat);
+    return cadence_start + 4 * beat + stream_lag(k, beat);
+  endfunction
+
+  // Cycle in which each stream had the last beat of the first block of each framing accepted
+  int complete_cycle [0:MAX_REFRAMINGS][4];
+
+  function automatic int framing_first_beat(int r);
+    return r == 0 ? 0 : sync_beat[r - 1];
+  endfunction
+
+  initial begin
+    for (int r = 0; r <= MAX_REFRAMINGS; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        complete_cycle[r][k] = -1;
+      end
+    end
+  end
 
   task automatic start_traffic();
     @(negedge core_clk);
@@ -370,6 +444,11 @@ module dbf_top_tb;
     for (int k = 0; k < 4; k++) begin
       pending = s_tvalid[k] && !s_tready[k];
       if (s_tvalid[k] && s_tready[k]) begin
+        for (int r = 0; r <= reframing_total; r++) begin
+          if (next_beat[k] == framing_first_beat(r) + BLOCK_BEATS - 1) begin
+            complete_cycle[r][k] = cycle;
+          end
+        end
         next_beat[k] = next_beat[k] + 1;
       end
 
@@ -1024,24 +1103,22 @@ module dbf_top_tb;
     repeat (2) @(negedge core_clk);
   endtask
 
-  // Wait for the end of beam block b. The lock run polls STATUS meanwhile.
+  // Wait for the end of beam block b. The lock runs poll STATUS meanwhile.
   logic lock_watch = 1'b0;
-  logic lock_fell = 1'b0;
-  logic lock_returned = 1'b0;
+  int poll_total = 0;
+  int poll_taken [0:MAX_POLLS-1];
+  logic poll_locked [0:MAX_POLLS-1];
 
   task automatic wait_block(int block);
     int start;
     logic [31:0] data;
     start = cycle;
     while (blocks_done <= block) begin
-      if (lock_watch) begin
+      if (lock_watch && poll_total < MAX_POLLS) begin
         read_register(ADDR_STATUS, data);
-        if (!data[STATUS_LOCKED]) begin
-          lock_fell = 1'b1;
-        end else if (lock_fell) begin
-          lock_returned = 1'b1;
-          lock_watch = 1'b0;
-        end
+        poll_taken[poll_total] = read_taken;
+        poll_locked[poll_total] = data[STATUS_LOCKED];
+        poll_total = poll_total + 1;
       end else begin
         @(negedge core_clk);
       end
@@ -1168,13 +1245,58 @@ module dbf_top_tb;
 
   logic [31:0] dropped_before_reset = '0;
 
+  // STATUS.locked around the first block of every framing, from the polls of the whole run.
+  // Each framing must have a poll between the earliest rise and the frame start, where a lock
+  // that waits for the frame would still read 0.
+  task automatic check_lock_polls();
+    int ready;
+    int rise;
+    int early;
+    for (int r = 0; r <= reframing_total; r++) begin
+      ready = -1;
+      for (int k = 0; k < 4; k++) begin
+        if (complete_cycle[r][k] < 0) begin
+          fail($sformatf("stream %0d never completed the first block of framing %0d (beat %0d)", k, r,
+                         framing_first_beat(r)));
+        end
+        if (complete_cycle[r][k] > ready) begin
+          ready = complete_cycle[r][k];
+        end
+      end
+      rise = -1;
+      early = 0;
+      for (int i = 0; i < poll_total; i++) begin
+        if (poll_taken[i] > ready - LOCK_QUIET && poll_taken[i] < ready && poll_locked[i]) begin
+          fail($sformatf("cycle %0d: STATUS.locked reads 1 before all four streams hold the first block of framing %0d, complete in cycle %0d",
+                         poll_taken[i], r, ready));
+        end
+        if (poll_taken[i] >= ready + LOCK_LATENCY && poll_taken[i] < ready + LOCK_HELD && !poll_locked[i]) begin
+          fail($sformatf("cycle %0d: STATUS.locked reads 0 %0d cycles after all four streams hold the first block of framing %0d",
+                         poll_taken[i], poll_taken[i] - ready, r));
+        end
+        if (poll_taken[i] >= ready + LOCK_LATENCY && poll_taken[i] < ready + START_WAIT) begin
+          early = early + 1;
+        end
+        if (rise < 0 && poll_taken[i] >= ready && poll_locked[i]) begin
+          rise = poll_taken[i] - ready;
+        end
+      end
+      if (early == 0) begin
+        fail($sformatf("no STATUS poll fell %0d to %0d cycles after cycle %0d, when framing %0d became ready",
+                       LOCK_LATENCY, START_WAIT - 1, ready, r));
+      end
+      $display("framing %0d from beat %0d: ready in cycle %0d, STATUS.locked read 1 after %0d cycles, %0d polls before the frame start",
+               r, framing_first_beat(r), ready, rise, early);
+    end
+  endtask
+
   task automatic run_actions(int block, int last);
     logic [31:0] data;
     int final_block;
     final_block = last - 3;
 
     case (test)
-      "workload", "delay", "config": begin
+      "workload", "delay", "config", "steps", "slope": begin
         if (block == final_block) begin
           expect_status(4'b0001, "in steady traffic");
           expect_counters(0, 0, "in steady traffic");
@@ -1183,7 +1305,9 @@ module dbf_top_tb;
       end
 
       // Short random stalls, then a long stall that cuts one block and drops the next, then
-      // a cut in the middle of a block. Status is cleared before the case's own reads.
+      // a cut in the middle of a block. Two stalls from a tlast end shortly before the next
+      // block's deadline, while the master is reading that block again. Status is cleared
+      // before the case's own reads.
       "backpressure": begin
         if (block == 3 || block == 38) begin
           beam_mode = BEAM_RANDOM;
@@ -1198,6 +1322,9 @@ module dbf_top_tb;
           wait (current_block == 27 && current_beat >= 20);
           stall_beam(420);
         end
+        if (block == 30 || block == 33) begin
+          stall_beam(block == 30 ? 540 : 566);
+        end
         if (block == 36) begin
           if (cut_blocks < 2 || skipped_blocks < 1) begin
             fail($sformatf("the stalls cut %0d blocks and dropped %0d whole; expected at least 2 and 1",
@@ -1211,25 +1338,12 @@ module dbf_top_tb;
         end
       end
 
-      "lock": begin
-        if (block == (pause_beat / BLOCK_BEATS > 4 ? pause_beat / BLOCK_BEATS - 4 : 0)) begin
-          lock_watch = 1'b1;
-        end
+      // Exact status and counters come from the case's reads. At the end we clear them.
+      "lock", "overflow": begin
         if (block == final_block) begin
-          if (!lock_fell || !lock_returned) begin
-            fail($sformatf("STATUS.locked was never seen low and then high again (low %0d, back %0d)",
-                           lock_fell, lock_returned));
-          end
-          expect_status(4'b0011, "after lock returned");
-          expect_register(ADDR_LOCK_LOSS_COUNT, 1, "after one pause");
-          read_register(ADDR_MISSED_BLOCKS, data);
-          if (data == 0 || data > 8) begin
-            fail($sformatf("MISSED_BLOCKS reads %0d after one loss of lock", data));
-          end
           clear_status();
           expect_status(4'b0001, "after CONTROL.clear");
-          expect_register(ADDR_LOCK_LOSS_COUNT, 0, "after CONTROL.clear");
-          expect_register(ADDR_MISSED_BLOCKS, 0, "after CONTROL.clear");
+          expect_counters(0, 0, "after CONTROL.clear");
         end
       end
 
@@ -1287,12 +1401,14 @@ module dbf_top_tb;
   endtask
 
   task automatic run_lock();
-    if (pause_stream < 0 || pause_cycles == 0) begin
-      fail("the lock case names no pause");
+    if (reframing_total == 0) begin
+      fail($sformatf("the %s case has no re-framing", test));
     end
     configure();
+    lock_watch = 1'b1;
     start_traffic();
     follow_blocks(0, expected_blocks);
+    check_lock_polls();
   endtask
 
   task automatic run_delay();
@@ -1591,15 +1707,15 @@ module dbf_top_tb;
       "core_reset": run_core_reset();
       "ctl_reset": run_ctl_reset();
       "resets": run_resets();
-      "lock": run_lock();
+      "lock", "overflow": run_lock();
       "backpressure": run_backpressure();
-      "delay": run_delay();
+      "delay", "steps", "slope": run_delay();
       "config": run_config();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
-    if ((test == "workload" || test == "lock" || test == "delay" || test == "config" || test == "backpressure")
-        && events_done != events_due) begin
+    if ((test == "workload" || test == "lock" || test == "overflow" || test == "delay" || test == "steps"
+         || test == "slope" || test == "config" || test == "backpressure") && events_done != events_due) begin
       fail($sformatf("%0d of the case's %0d register events ran", events_done, events_due));
     end
     if (delay_next < delay_total && delay_deadline[delay_next] <= beats_offered
