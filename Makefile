@@ -24,7 +24,7 @@ TOP_RESULTS = $(WORK_HOME)/results/asap7/dbf_top/base
 
 .PHONY: synth-subarray floorplan-subarray place-subarray views-subarray clean-subarray
 .PHONY: netlist-top synth-top floorplan-top place-top clean-top
-.PHONY: size-subarray ci-place check-floorplan report-subarray report-top
+.PHONY: size-subarray ci-place check-floorplan check-floorplan-top report-subarray report-top
 
 # Partition
 synth-subarray:
@@ -73,6 +73,9 @@ floorplan-top:
 
 place-top:
 	$(ORFS_TOP) place
+
+check-floorplan-top:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 report-top:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place CORNERS=slow

@@ -43,6 +43,9 @@ export CORE_AREA = $(SUBARRAY_MARGIN) $(SUBARRAY_MARGIN) \
   $(shell awk 'BEGIN { printf "%.3f %.3f", $(SUBARRAY_WIDTH) - $(SUBARRAY_MARGIN), $(SUBARRAY_HEIGHT) - $(SUBARRAY_MARGIN) }')
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/subarray/place_macros.tcl
+# The macro placer finds every macro fixed and only checks that each fits
+# the core with this halo.
+export MACRO_PLACE_HALO     = 1.08 0.54
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 0.54
 export POST_TAPCELL_TCL     = $(FLOW_DIR)/short_rows.tcl
@@ -56,6 +59,9 @@ export IO_PLACER_V          = M5
 # Placement
 export SCAN_EN_FREE       = 1
 export GPL_TIMING_DRIVEN  = 1
+# Routability mode stretched global placement past ten minutes; congestion is
+# judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PLACE_DENSITY     ?= 0.62

@@ -55,6 +55,9 @@ export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) \
 export PARTITION_SIZE = $(SUBARRAY_WIDTH) $(SUBARRAY_HEIGHT)
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/top/place_blocks.tcl
+# The macro placer finds every macro fixed and only checks that each fits
+# the core with this halo.
+export MACRO_PLACE_HALO     = 1.08 0.54
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 0.54
 export POST_TAPCELL_TCL     = $(FLOW_DIR)/short_rows.tcl
@@ -68,6 +71,9 @@ export IO_PLACER_V          = M5
 # Placement
 export SCAN_EN_FREE       = 1
 export GPL_TIMING_DRIVEN  = 1
+# Routability mode stretched global placement past ten minutes; congestion is
+# judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PLACE_DENSITY     ?= 0.60

@@ -5,8 +5,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 
 proc instance_span {edge name} {
-  global block
-  set box [[$block findInst $name] getBBox]
+  set box [[[ord::get_db_block] findInst $name] getBBox]
   return [format "%s:%.3f-%.3f" $edge [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
 }
 
