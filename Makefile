@@ -109,3 +109,9 @@ ci-rtl:
 ci-early: ci-place netlist-top
 	signoff run signoff/dbf_subarray.toml --early $(SUBARRAY_RESULTS)/3_place.odb --out build/signoff/ci-early-subarray
 	signoff run signoff/dbf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-top
+
+# Placement picture of the partition for runs/pictures
+picture-subarray:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(SUBARRAY_RESULTS)/3_place.odb PICTURE_WIDTH=480 \
+	  PICTURE_PNG=$(CURDIR)/runs/pictures/dbf_subarray_place.png \
+	  openroad -no_splash -gui -exit $(CURDIR)/flow/save_picture.tcl

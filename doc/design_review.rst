@@ -59,14 +59,14 @@ First review
      - One request per subarray at a time, slopes ignored until a regular window after the
        step is read back, and the step announced 768 samples ahead so that the ramp swaps on
        the first frame wholly after it (case 2 below).
-     - ``test=delay``
+     - ``test=delay``; ``test=steps``
    * - E2
      - Removing a phase ramp wraps taps into the half that must stay zero.
      - serious
      - The ramp window feeds the ramp change through the gradient constraint, which trims the
        wrapped taps. The initial weight is a single tap at tap 32. MU_SHIFT is taken at the
        start of each constraint and the ramp with the window.
-     - ``model/convergence.py`` (tap check); ``test=delay``; ``test=config``
+     - ``model/convergence.py`` (tap check); ``test=delay``; ``test=steps``; ``test=config``
    * - E3
      - The first frame after reset reads an old half that was never written.
      - serious
@@ -78,7 +78,7 @@ First review
      - serious
      - Loss of lock with re-framing on a common beat number, status and counters. The beam
        never waits, and a late block is cut with a terminating beat.
-     - ``test=lock``; ``test=backpressure``
+     - ``test=lock``; ``test=overflow``; ``test=backpressure``
    * - E5
      - Events crossing between the clocks without the control clock's phase are missed or act
        twice.
@@ -141,7 +141,7 @@ Second review
      - serious
      - The front end marks the sample 768 samples before the step. The partition moves its
        window phase so that a ramp window swaps on the first frame wholly after the step.
-     - ``test=delay``
+     - ``test=delay``; ``test=steps``
    * - 3
      - Re-framing on the next common beat can leave the subarrays a few samples apart for
        good when one source pauses.
@@ -149,13 +149,15 @@ Second review
      - Each partition counts accepted beats through loss of lock, and the top names one beat
        number, a multiple of 64 at least 64 beats ahead of the furthest partition, at which all
        four start.
-     - ``test=lock``
+     - ``test=lock`` (a loss on each subarray, by a pause and by stalls that catch up);
+       ``test=overflow``
    * - 4
      - A step that lands while adaptation is off is never applied to the weights.
      - serious
      - A ramp window runs whether adaptation is on or off, and a control reset does not
        cancel a pending step.
-     - ``test=delay`` with adaptation off; ``test=ctl_reset``
+     - not yet tested: no bench case takes a step with adaptation off or across a control
+       reset, so this stays a listed miss
    * - 5
      - AXI4-Lite accepts a command during a core reset and the command is lost.
      - serious

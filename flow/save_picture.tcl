@@ -1,0 +1,12 @@
+# Layout picture of a database, for runs/pictures (QT_QPA_PLATFORM=offscreen openroad -gui)
+read_db $::env(PICTURE_ODB)
+
+# The window has no size in a session without a display, so the area is given
+set block [ord::get_db_block]
+set micron [[ord::get_db] getDbuPerMicron]
+set die [$block getDieArea]
+set area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
+
+gui::set_display_controls "Nets/*" visible false
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+exit
