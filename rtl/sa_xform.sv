@@ -24,6 +24,7 @@ module sa_xform (
   logic started;
   logic started_last;
   logic inverse_now;
+  logic inverse_previous;
   logic inverse_last;
   logic output_inverse;
 
@@ -40,6 +41,7 @@ module sa_xform (
       started <= 1'b0;
       started_last <= 1'b0;
       inverse_now <= 1'b0;
+      inverse_previous <= 1'b0;
       inverse_last <= 1'b0;
       output_inverse <= 1'b0;
     end else begin
@@ -54,6 +56,9 @@ module sa_xform (
         started <= in_first;
         started_last <= started;
         inverse_last <= inverse_now;
+      end
+      if (count == 7'd127) begin
+        inverse_previous <= inverse_now;
       end
       if (count == 7'd8) begin
         output_inverse <= inverse_last;
@@ -78,21 +83,15 @@ module sa_xform (
     last_odd <= ~count[0];
   end
 
-  // Input swap for inverse frames. The inputs go straight into the first butterfly and the
-  // stage-1 write port, so the driving unit must launch them from flops.
-  logic input_swap;
-  logic signed [31:0] input_re;
-  logic signed [31:0] input_im;
-
-  assign input_swap = accept ? in_inverse : inverse_now;
-  assign input_re = input_swap ? in_im : in_re;
-  assign input_im = input_swap ? in_re : in_im;
+  // The inputs go straight into the first butterfly, so the driving unit must launch them
+  // from flops. The first pair swaps I and Q of an inverse frame at its outputs, where the
+  // mode is already in a flop.
 
   // First pair, L = 128
   logic signed [22:0] pair0_re;
   logic signed [22:0] pair0_im;
-  logic signed [15:0] twiddle0_cos;
-  logic signed [15:0] twiddle0_sin;
+  logic [7:0][2:0] twiddle0_cos;
+  logic [7:0][2:0] twiddle0_sin;
   logic signed [22:0] rotate0_re;
   logic signed [22:0] rotate0_im;
 
@@ -100,8 +99,10 @@ module sa_xform (
     .clk(clk),
     .rst_n(rst_n),
     .quarter(count[6:5]),
-    .in_re(input_re),
-    .in_im(input_im),
+    .sum_swap(inverse_now),
+    .difference_swap(inverse_previous),
+    .in_re(in_re),
+    .in_im(in_im),
     .out_re(pair0_re),
     .out_im(pair0_im)
   );
@@ -111,16 +112,16 @@ module sa_xform (
   ) u_twiddle0 (
     .clk(clk),
     .position(twiddle0_position),
-    .cos_value(twiddle0_cos),
-    .sin_value(twiddle0_sin)
+    .cos_digits(twiddle0_cos),
+    .sin_digits(twiddle0_sin)
   );
 
   sa_xform_cmul u_rotate0 (
     .clk(clk),
     .in_re(pair0_re),
     .in_im(pair0_im),
-    .cos_value(twiddle0_cos),
-    .sin_value(twiddle0_sin),
+    .cos_digits(twiddle0_cos),
+    .sin_digits(twiddle0_sin),
     .out_re(rotate0_re),
     .out_im(rotate0_im)
   );
@@ -128,8 +129,8 @@ module sa_xform (
   // Second pair, L = 32
   logic signed [22:0] pair1_re;
   logic signed [22:0] pair1_im;
-  logic signed [15:0] twiddle1_cos;
-  logic signed [15:0] twiddle1_sin;
+  logic [7:0][2:0] twiddle1_cos;
+  logic [7:0][2:0] twiddle1_sin;
   logic signed [22:0] rotate1_re;
   logic signed [22:0] rotate1_im;
 
@@ -149,16 +150,16 @@ module sa_xform (
   ) u_twiddle1 (
     .clk(clk),
     .position(twiddle1_position),
-    .cos_value(twiddle1_cos),
-    .sin_value(twiddle1_sin)
+    .cos_digits(twiddle1_cos),
+    .sin_digits(twiddle1_sin)
   );
 
   sa_xform_cmul u_rotate1 (
     .clk(clk),
     .in_re(pair1_re),
     .in_im(pair1_im),
-    .cos_value(twiddle1_cos),
-    .sin_value(twiddle1_sin),
+    .cos_digits(twiddle1_cos),
+    .sin_digits(twiddle1_sin),
     .out_re(rotate1_re),
     .out_im(rotate1_im)
   );

@@ -3,6 +3,8 @@ module sa_xform_first_pair (
   input  logic clk,
   input  logic rst_n,
   input  logic [1:0] quarter,
+  input  logic sum_swap,
+  input  logic difference_swap,
   input  logic signed [31:0] in_re,
   input  logic signed [31:0] in_im,
   output logic signed [22:0] out_re,
@@ -24,8 +26,11 @@ module sa_xform_first_pair (
     end
   end
 
-  // BF2I, span 64
+  // BF2I, span 64. We give the write port its word a cycle late from flops, because the
+  // inputs reach the difference late and the macro's pins need 50 ps of setup.
   logic [63:0] first_write;
+  logic [63:0] first_stored;
+  logic [5:0] first_stored_address;
   logic [63:0] first_read;
   logic [63:0] first_delayed;
   logic signed [31:0] first_a_re;
@@ -40,8 +45,8 @@ module sa_xform_first_pair (
   mem_rf_64x64 u_first_delay (
     .clk(clk),
     .wr_en(1'b1),
-    .wr_addr(write_address),
-    .wr_data(first_write),
+    .wr_addr(first_stored_address),
+    .wr_data(first_stored),
     .wr_mask({64{1'b1}}),
     .rd_en(1'b1),
     .rd_addr(read_address),
@@ -60,26 +65,44 @@ module sa_xform_first_pair (
   assign first_diff_re = 33'(first_a_re) - 33'(in_re) + 33'sd512;
   assign first_diff_im = 33'(first_a_im) - 33'(in_im) + 33'sd512;
 
+  // A difference fills only the low 23 bits of each half, which is all that is read of it
   always_comb begin
+    first_write = {in_im, in_re};
     if (quarter[1]) begin
-      first_write = {{9{first_diff_im[32]}}, first_diff_im[32:10],
-                     {9{first_diff_re[32]}}, first_diff_re[32:10]};
-    end else begin
-      first_write = {in_im, in_re};
+      first_write[54:32] = first_diff_im[32:10];
+      first_write[22:0] = first_diff_re[32:10];
     end
   end
+
+  always_ff @(posedge clk) begin
+    first_stored <= first_write;
+    first_stored_address <= write_address;
+  end
+
+  // BF2I works on the samples as they come, and its outputs take the swap of an inverse frame.
+  // Sums belong to the current frame, and the differences read back to the previous one.
+  logic signed [22:0] back_re;
+  logic signed [22:0] back_im;
+
+  assign back_re = difference_swap ? first_delayed[54:32] : first_delayed[22:0];
+  assign back_im = difference_swap ? first_delayed[22:0] : first_delayed[54:32];
 
   // The last quarter of the output leaves the delay line rotated by -j
   always_comb begin
     if (quarter[1]) begin
-      first_out_re = first_sum_re[32:10];
-      first_out_im = first_sum_im[32:10];
+      if (sum_swap) begin
+        first_out_re = first_sum_im[32:10];
+        first_out_im = first_sum_re[32:10];
+      end else begin
+        first_out_re = first_sum_re[32:10];
+        first_out_im = first_sum_im[32:10];
+      end
     end else if (quarter[0]) begin
-      first_out_re = first_delayed[54:32];
-      first_out_im = -first_delayed[22:0];
+      first_out_re = back_im;
+      first_out_im = -back_re;
     end else begin
-      first_out_re = first_delayed[22:0];
-      first_out_im = first_delayed[54:32];
+      first_out_re = back_re;
+      first_out_im = back_im;
     end
   end
 

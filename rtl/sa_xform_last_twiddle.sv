@@ -8,42 +8,54 @@ module sa_xform_last_twiddle (
   output logic signed [22:0] out_im
 );
 
-  // Operand selection by position: 3 takes -j, 5 takes W_8^1 and 7 takes W_8^3
+  // Operands by position. Position 3 takes -j, 5 takes W_8^1 and 7 takes W_8^3, and each part
+  // is one add of two terms, with -I as ~I and a carry in.
+  logic invert_re;
+  logic invert_im;
+  logic [24:0] first_re;
+  logic [24:0] second_re;
+  logic [24:0] first_im;
+  logic [24:0] second_im;
+
+  assign invert_re = position == 3'd7;
+  assign invert_im = position == 3'd3 || position == 3'd5 || position == 3'd7;
+
+  always_comb begin
+    first_re = 25'(in_re) ^ {25{invert_re}};
+    first_im = 25'(in_re) ^ {25{invert_im}};
+    second_re = 25'(in_im);
+    second_im = 25'(in_im) ^ {25{position == 3'd7}};
+    if (position == 3'd3) begin
+      first_re = '0;
+      second_im = '0;
+    end else if (position[0] == 1'b0 || position == 3'd1) begin
+      first_im = '0;
+      second_re = '0;
+    end
+  end
+
   logic signed [24:0] operand_re;
   logic signed [24:0] operand_im;
   logic scaled;
 
   always_ff @(posedge clk) begin
-    case (position)
-      3'd3: begin
-        operand_re <= 25'(in_im);
-        operand_im <= 25'(-in_re);
-        scaled <= 1'b0;
-      end
-      3'd5: begin
-        operand_re <= 25'(in_re) + 25'(in_im);
-        operand_im <= 25'(in_im) - 25'(in_re);
-        scaled <= 1'b1;
-      end
-      3'd7: begin
-        operand_re <= 25'(in_im) - 25'(in_re);
-        operand_im <= -25'(in_re) - 25'(in_im);
-        scaled <= 1'b1;
-      end
-      default: begin
-        operand_re <= 25'(in_re);
-        operand_im <= 25'(in_im);
-        scaled <= 1'b0;
-      end
-    endcase
+    operand_re <= first_re + second_re + 25'(invert_re);
+    operand_im <= first_im + second_im + 25'(invert_im) + 25'(position == 3'd7);
+    scaled <= position == 3'd5 || position == 3'd7;
   end
 
-  // Constant product and rounding
-  logic signed [36:0] product_re;
-  logic signed [36:0] product_im;
+  // Constant product and rounding, with 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1
+  function automatic logic [36:0] scale(input logic signed [24:0] operand);
+    logic [36:0] x;
+    x = 37'(operand);
+    return (x << 13) + (x << 11) + (x << 10) + (x << 8) + (x << 6) + x + 37'd8192;
+  endfunction
 
-  assign product_re = 37'(operand_re) * 37'sd11585 + 37'sd8192;
-  assign product_im = 37'(operand_im) * 37'sd11585 + 37'sd8192;
+  logic [36:0] product_re;
+  logic [36:0] product_im;
+
+  assign product_re = scale(operand_re);
+  assign product_im = scale(operand_im);
 
   always_ff @(posedge clk) begin
     if (scaled) begin

@@ -200,6 +200,7 @@ module dbf_subarray_tb;
   int   restart_at = -1;
   logic lost = 1'b0;
   int   quiet_until = 0;
+  int   started_cycle[$];
 
   always @(negedge clk) begin
     frm_start = 1'b0;
@@ -238,6 +239,10 @@ module dbf_subarray_tb;
         frm_start = 1'b1;
         frame_cycle.push_back(now);
         frame_index.push_back(frames);
+        started_cycle.push_back(now);
+        if (started_cycle.size() > 12) begin
+          void'(started_cycle.pop_front());
+        end
         frames++;
         if (frame_cycle.size() > 12) begin
           void'(frame_cycle.pop_front());
@@ -265,13 +270,13 @@ module dbf_subarray_tb;
     end
   end
 
-  // Spectrum window: spec_valid exactly at t = 146 to 273 of every frame, except just after a
-  // re-framing, which cuts the frames in flight
+  // Spectrum window: spec_valid exactly at t = 146 to 273 of every started frame, also of
+  // frames started before a re-framing, which run to the end
   always @(negedge clk) begin
     logic expected;
     expected = 1'b0;
-    foreach (frame_cycle[f]) begin
-      if (now - (frame_cycle[f] + 1) >= 146 && now - (frame_cycle[f] + 1) < 274) begin
+    foreach (started_cycle[f]) begin
+      if (now - (started_cycle[f] + 1) >= 146 && now - (started_cycle[f] + 1) < 274) begin
         expected = 1'b1;
       end
     end

@@ -52,6 +52,17 @@ def corner_frames():
     n = np.arange(N)
     frames.append((np.round(HIGH * np.cos(2 * np.pi * 9 * n / N)).astype(np.int64),
                    np.round(HIGH * np.sin(2 * np.pi * 9 * n / N)).astype(np.int64)))
+
+    # BF2I differences that wrap to -2^22 in the rotated quarter of the second and third
+    # pairs. The first quarter of the first pair's output has twiddle 1, and a column of
+    # four equal inputs reaches 2^22 - 1 or -2^22 there.
+    for highest, lowest in ((range(8, 16), range(24, 32)),
+                            ((2, 3, 10, 11, 18, 19, 26, 27), (6, 7, 14, 15, 22, 23, 30, 31))):
+        column = rng.integers(-(1 << 28), 1 << 28, N)
+        for offset in (0, 32, 64, 96):
+            column[[i + offset for i in highest]] = HIGH - 511
+            column[[i + offset for i in lowest]] = LOW
+        frames.append((column, column.copy()))
     return frames
 
 

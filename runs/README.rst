@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that decided something. Figures at placement are at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks, 25 ps uncertainty and 5% derates.
+
+============================= ============== ======== ========== ======= ========= ===== ============
+run                           stage reached  WNS (ps) TNS (ns)   hold    overflow  DRC   cell area
+============================= ============== ======== ========== ======= ========= ===== ============
+trial-synthesis (partition)   synthesis      not run  not run    not run not run   not   68,497 cells
+trial-synthesis (top)         synthesis      not run  not run    not run not run   not   43,343 cells
+trial-placement (partition)   placement      -320     -41.4      not run not run   not   10,021 um2
+============================= ============== ======== ========== ======= ========= ===== ============
+
+Records: ``trial-synthesis.rst``, ``trial-placement.rst``. The bench and mutant figures are
+in the README; they come from ``signoff run`` with ``--only lock,design,bench,mutants``.
