@@ -17,12 +17,19 @@ model, constraints, and both levels placed. Open items are listed in `signoff/pe
 | target | required | measured | run |
 | --- | --- | --- | --- |
 | output block period (`bench_block_cycles`) | at most 256 cycles | 256 | `signoff run signoff/dbf_top.toml --only bench` |
-| bench on the RTL, against the reference model | every run passes | 8 of 8 runs pass, every beam beat bit-exact | same |
-| weights of a window in use by | F(n+7) | F(n+6) | specification schedule; `model/schedule.py` |
+| bench on the RTL, against the reference model | every run passes | 11 of 11 runs pass, every beam beat bit-exact | same |
+| mutants caught (all modules, control logic) | 85%, 70% | 28 of 30 (93%), 17 of 20 (85%) | `signoff run signoff/dbf_top.toml --only mutants` |
+| weights of a window in use by | F(n+7) | F(n+6) | specification schedule; `python3 model/schedule.py` |
 | loop convergence at MU_SHIFT 8 | converges | CMA cost 14 dB down by block 480 | `python3 model/convergence.py` |
-| partition cells | about 22,000 (limit ceiling 66,000 synthesized) | see runs/README.rst | runs/trial-synthesis.rst |
-| top cells (own logic) | about 18,000 | see runs/README.rst | runs/trial-synthesis.rst |
-| placed setup WNS at SS, both levels | no worse than -45 ps | see runs/README.rst | runs/trial-placement.rst |
+| partition cells | about 22,000 (66,000 at most synthesized) | 68,497 at the first synthesis | runs/trial-synthesis.rst |
+| top cells (own logic) | about 18,000 (54,000 at most) | 43,343 | runs/trial-synthesis.rst |
+| placed setup WNS at SS | no worse than -45 ps | partition -320 ps; top not placed yet | runs/trial-placement.rst |
+| SLVT share | at most 28% | partition 21.6% at placement | runs/trial-placement.rst |
+| early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci-early` |
+
+The cell counts and timing come from the first synthesis and placement, before the
+transform was reworked (28% fewer cells and its register paths met in a stand-alone run);
+they are the next things to measure again.
 
 ## Layout of the repository
 
