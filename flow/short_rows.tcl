@@ -9,9 +9,12 @@ set block [ord::get_db_block]
 set limit [ord::microns_to_dbu $min_row_length]
 
 set short_rows {}
+set rows_at {}
 foreach row [$block getRows] {
-  if {[[$row getBBox] dx] < $limit} {
+  set box [$row getBBox]
+  if {[$box dx] < $limit} {
     lappend short_rows $row
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
 
@@ -22,9 +25,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell [$inst getBBox]
-  foreach row $short_rows {
-    set box [$row getBBox]
-    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] == [$box yMin]} {
+  if {![dict exists $rows_at [$cell yMin]]} {
+    continue
+  }
+  foreach span [dict get $rows_at [$cell yMin]] {
+    lassign $span x1 x2
+    if {[$cell xMin] >= $x1 && [$cell xMax] <= $x2} {
       odb::dbInst_destroy $inst
       incr removed_taps
       break

@@ -39,6 +39,12 @@ set_max_transition -clock_path 80 [get_clocks {core_clk ctl_clk}]
 if {![info exists ::env(SCAN_EN_FREE)]} {
   # Functional mode: every scan flop takes its data input.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only around shift, whose clock runs at 10 ns, so its tree
+  # may take eight core cycles. The hold check stays at the launch edge.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  # Hold of the same multicycle path, back at the launch edge
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -19,9 +19,9 @@ export CORNER                    = WC
 export SYNTH_HIERARCHICAL        = 1
 export SYNTH_MINIMUM_KEEP_SIZE   = 0
 export ADDER_MAP_FILE            =
-# ABC against -noabc on the partition: 65,700 cells and 22.5% SLVT against
-# 68,500 and 29.3%, and -331 ps against -432 ps at placement. Only ABC keeps
-# SLVT under 28% of the cells.
+# ABC against -noabc on the first synthesis of the partition: 65,700 cells
+# and 22.5% SLVT against 68,500 and 29.3%, and -331 ps against -432 ps after
+# placement. Only ABC keeps SLVT under 28% of the cells.
 export SYNTH_ARGS               ?=
 export ASAP7_USE_VT             ?= LVT RVT SLVT
 
@@ -33,8 +33,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Corners
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Typical is loaded only to write the partition's typical view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 include $(FLOW_DIR)/subarray/outline.mk
@@ -57,12 +59,12 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
 # Placement
-export SCAN_EN_FREE       = 1
-export GPL_TIMING_DRIVEN  = 1
+export SCAN_EN_FREE          = 1
+export PLACE_DENSITY        ?= 0.62
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+
 # Routability mode stretched global placement past ten minutes; congestion is
 # judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
-export PLACE_DENSITY     ?= 0.62
-export SKIP_REPORT_METRICS ?= 0

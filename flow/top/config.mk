@@ -69,14 +69,15 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
 # Placement
-export SCAN_EN_FREE       = 1
-export GPL_TIMING_DRIVEN  = 1
+export SCAN_EN_FREE          = 1
+export PLACE_DENSITY        ?= 0.60
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+
 # Routability mode stretched global placement past ten minutes; congestion is
 # judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
-export PLACE_DENSITY     ?= 0.60
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top/layer_rc.tcl
