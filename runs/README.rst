@@ -10,6 +10,7 @@ run                           stage reached  WNS (ps) TNS (ns)   hold    overflo
 trial-synthesis (partition)   synthesis      not run  not run    not run not run   not   68,497 cells
 trial-synthesis (top)         synthesis      not run  not run    not run not run   not   43,343 cells
 trial-placement (partition)   placement      -320     -41.4      not run not run   not   10,021 um2
+trial-placement (top)         placement      -382     -9.05      not run not run   not   47,990 cells
 ============================= ============== ======== ========== ======= ========= ===== ============
 
 Records: ``trial-synthesis.rst``, ``trial-placement.rst``. The bench and mutant figures are

@@ -25,4 +25,11 @@ logic in the RTL, not placement, so the fix belongs in the RTL: radix-4 Booth pa
 products with a compressor tree, a three-multiplier complex product, and a further register
 stage inside each multiplier where the schedule has room (the transform's 138-cycle latency
 and the partition's port timing are fixed by the specification, so added stages must come
-out of other pipeline registers). The top was not placed in this run.
+out of other pipeline registers).
+
+The top was placed afterwards (``make place-top``, with the placed partition's views, which
+carry estimated parasitics only): 547.9 by 182.6 um, 47,990 cells, WNS -382 ps and TNS
+-9.05 ns at SS. Its worst path runs from the synchronized core reset through gating logic
+to ``s_axis_sa3_tready`` and ``s_axis_sa2_tready`` across the die; the port enable needs
+its own register near each port group. ``m_axis_beam_tready`` feeds the beam logic directly
+(-90 ps), and the transform and CMA multipliers miss by 50 to 82 ps before any repair.

@@ -7,8 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # M5 and M6 stop at the partitions, whose own grid ends in M6 pins. M7 runs
-# over everything, and M8 and M9 form the mesh that the bumps feed.
-define_pdn_grid -name core -voltage_domains CORE
+# over everything, and M8 and M9 form the mesh. The M9 straps are the supply
+# pins, where the bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5

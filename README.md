@@ -23,7 +23,7 @@ model, constraints, and both levels placed. Open items are listed in `signoff/pe
 | loop convergence at MU_SHIFT 8 | converges | CMA cost 14 dB down by block 480 | `python3 model/convergence.py` |
 | partition cells | about 22,000 (66,000 at most synthesized) | 68,497 at the first synthesis | runs/trial-synthesis.rst |
 | top cells (own logic) | about 18,000 (54,000 at most) | 43,343 | runs/trial-synthesis.rst |
-| placed setup WNS at SS | no worse than -45 ps | partition -320 ps; top not placed yet | runs/trial-placement.rst |
+| placed setup WNS at SS | no worse than -45 ps | partition -320 ps, top -382 ps | runs/trial-placement.rst |
 | SLVT share | at most 28% | partition 21.6% at placement | runs/trial-placement.rst |
 | early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci-early` |
 
