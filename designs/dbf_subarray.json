@@ -10,6 +10,7 @@
     "rtl/mem_sp_256x64.sv",
     "rtl/sa_grad.sv",
     "rtl/sa_ingress.sv",
+    "rtl/sa_quarter_wave.sv",
     "rtl/sa_sched.sv",
     "rtl/sa_sched_ports.sv",
     "rtl/sa_sched_step.sv",

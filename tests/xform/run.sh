@@ -20,7 +20,7 @@ python3 "$root/tests/xform/make_vectors.py" "$work"
 
 verilator --binary --timing -j "$jobs" -Wno-WIDTHEXPAND -Wno-UNUSEDSIGNAL \
   --top-module sa_xform_tb --Mdir "$work/obj" -o sa_xform_tb \
-  "$root/tests/xform/sa_xform_tb.sv" "$root"/rtl/sa_xform*.sv $memories > "$work/verilator.log"
+  "$root/tests/xform/sa_xform_tb.sv" "$root"/rtl/sa_xform*.sv "$root/rtl/sa_quarter_wave.sv" $memories > "$work/verilator.log"
 
 # shellcheck disable=SC2046
 "$work/obj/sa_xform_tb" +stimulus="$work/stimulus.hex" +expected="$work/expected.hex" $(cat "$work/plusargs")
