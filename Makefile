@@ -24,7 +24,7 @@ TOP_RESULTS = $(WORK_HOME)/results/asap7/dbf_top/base
 
 .PHONY: synth-subarray floorplan-subarray place-subarray views-subarray clean-subarray
 .PHONY: netlist-top synth-top floorplan-top place-top clean-top
-.PHONY: size-subarray ci-place check-floorplan check-floorplan-top report-subarray report-top
+.PHONY: size-subarray check-floorplan check-floorplan-top report-subarray report-top
 
 # Partition
 synth-subarray:
@@ -45,10 +45,6 @@ views-subarray: place-subarray
 	  $(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEWS_DIR=$(SUBARRAY_VIEWS) || exit 1; \
 	done
-
-ci-place: place-subarray
-	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
-	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 report-subarray:
 	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place CORNERS=slow
@@ -84,12 +80,22 @@ clean-top:
 	$(ORFS_TOP) clean_all
 
 # Checks of the landing: model, unit benches, RTL sign-off items, the partition
-# through global placement, the early constraint checks and the floorplan check
-SIGNOFF_CORES ?= 8
+# through global placement, the early constraint checks and the floorplan check.
+# The groups run side by side. The partition is placed in a flow variant of its
+# own and without timing-driven mode, which the checks do not depend on and
+# which takes most of global placement's time.
+SIGNOFF_CORES ?= 6
+CI_CORES ?= 4
+CI_VARIANT = ci
+CI_RESULTS = $(WORK_HOME)/results/asap7/dbf_subarray/$(CI_VARIANT)
+ORFS_CI = $(ORFS_SUBARRAY) FLOW_VARIANT=$(CI_VARIANT) NUM_CORES=$(CI_CORES) GPL_TIMING_DRIVEN=0
 
-.PHONY: ci ci-model ci-units ci-rtl ci-early signoff-rtl
+.PHONY: ci ci-all ci-model ci-units ci-rtl ci-early ci-place
 
-ci: ci-model ci-units ci-rtl ci-place ci-early
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-all
+
+ci-all: ci-model ci-units ci-rtl ci-early
 
 ci-model:
 	python3 model/xform.py
@@ -106,8 +112,13 @@ ci-rtl:
 	signoff run signoff/dbf_subarray.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-subarray
 	signoff run signoff/dbf_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-top
 
+ci-place:
+	$(ORFS_CI) $(CI_RESULTS)/3_3_place_gp.odb
+	$(ORFS_CI) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+	$(ORFS_CI) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+
 ci-early: ci-place netlist-top
-	signoff run signoff/dbf_subarray.toml --early $(SUBARRAY_RESULTS)/3_place.odb --out build/signoff/ci-early-subarray
+	signoff run signoff/dbf_subarray.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early-subarray
 	signoff run signoff/dbf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-top
 
 # Placement picture of the partition for runs/pictures
