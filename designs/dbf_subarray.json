@@ -75,7 +75,8 @@
       "+test=config",
       "+test=overflow",
       "+test=steps",
-      "+test=slope"
+      "+test=slope",
+      "+test=frozen"
     ]
   },
   "spec": "doc/specification.rst",

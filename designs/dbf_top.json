@@ -86,7 +86,8 @@
       "+test=config",
       "+test=overflow",
       "+test=steps",
-      "+test=slope"
+      "+test=slope",
+      "+test=frozen"
     ]
   },
   "spec": "doc/specification.rst",

@@ -156,8 +156,8 @@ Second review
      - serious
      - A ramp window runs whether adaptation is on or off, and a control reset does not
        cancel a pending step.
-     - not yet tested: no bench case takes a step with adaptation off or across a control
-       reset, so this stays a listed miss
+     - ``test=frozen`` (a step with adaptation off, and one with a control reset between the
+       request and the mark, each checked on every beam beat)
    * - 5
      - AXI4-Lite accepts a command during a core reset and the command is lost.
      - serious

@@ -405,12 +405,14 @@ class DbfModel:
     of one stream's timing; a positive one is a pause, and a negative one is a lead that the
     stream gains at one beat every two cycles. delay_hold: cycles the front end holds
     dly_ready low after dly_valid rises. ramp_commands: (subarray, cycle, samples) given
-    straight to a partition's ramp port, for studies of the step alone.
+    straight to a partition's ramp port, for studies of the step alone. control_resets:
+    blocks after whose tlast the control reset alone is pulsed, which returns the registers
+    to their reset values and keeps every core state.
     """
 
     def __init__(self, samples_i, samples_q, tuser=None, writes=(), reads=(), pause=None,
                  shifts=(), delay_hold=0, keep_frames=True, error_descent=ERROR_DESCENT,
-                 error_shift=ERROR_SHIFT, ramp_commands=()):
+                 error_shift=ERROR_SHIFT, ramp_commands=(), control_resets=()):
         self.samples_i = np.asarray(samples_i, dtype=np.int64)
         self.samples_q = np.asarray(samples_q, dtype=np.int64)
         self.beats = self.samples_i.shape[0]
@@ -431,6 +433,7 @@ class DbfModel:
             self.pending_writes.setdefault(block, []).append((address, data))
         for block, address in reads:
             self.pending_reads.setdefault(block, []).append(address)
+        self.control_resets = set(control_resets)
         self.read_times = []
         self.reads = []
 
@@ -719,6 +722,9 @@ class DbfModel:
         last = start + BEAM_LAST
         landing = last + (WRITE_LANDING[0] + WRITE_LANDING[1]) // 2
         spread = (WRITE_LANDING[0] - (landing - last), WRITE_LANDING[1] - (landing - last))
+        if block in self.control_resets:
+            for address, data in REGISTER_RESET.items():
+                self._write(landing, address, data, spread, block)
         for address, data in self.pending_writes.pop(block, []):
             self._write(landing, address, data, spread, block)
         for address in self.pending_reads.pop(block, []):

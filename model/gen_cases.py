@@ -20,6 +20,7 @@ BEFORE_TRAFFIC = -1
 KIND_WRITE = 0x01
 KIND_REQUEST = 0x02
 KIND_READ = 0x03
+KIND_CONTROL_RESET = 0x04
 
 BLOCK_BEATS = model.BLOCK
 
@@ -27,6 +28,12 @@ BLOCK_BEATS = model.BLOCK
 MARK_OFFSET = 21
 MARK_MARGIN = 128
 INPUT_CYCLES = 130
+
+# What software does once a request is accepted, in the frozen case
+ADAPT_OFF = "adapt off"
+CONTROL_RESET = "control reset"
+RESUME_BLOCKS = 4
+RESET_CYCLES = 160
 
 WORKLOAD_PATHS = [Path(0.0, 1.0, 0.0), Path(0.4, 0.9, 1.0), Path(-0.3, 1.1, 2.5),
                   Path(0.7, 0.8, -1.2)]
@@ -53,6 +60,7 @@ class CaseSpec:
     expect_overflows: list = field(default_factory=list)
     stray_marks: list = field(default_factory=list)
     steps_before_freeze: int = None
+    step_actions: list = field(default_factory=list)
     samples_per_symbol: int = 4
 
 
@@ -146,6 +154,18 @@ CASES = [
                      (BEFORE_TRAFFIC, model.ADDR_DELAY_THRESHOLD, 0x0C)],
              reads=[(60, model.ADDR_DELAY_STEPS), (60, model.ADDR_STATUS)],
              delay_hold=64, expect_requests=1, steps_before_freeze=1),
+    # Weights frozen by software follow the steps that the block requested. Adaptation goes off
+    # right after the first request is accepted and comes back four blocks after its swap. The
+    # control reset alone follows the second request before its mark, which turns adaptation
+    # and delay requests off and leaves the step pending; adaptation is then set again.
+    CaseSpec("frozen", 6, 150, STEPS_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL,
+                      model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE),
+                     (BEFORE_TRAFFIC, model.ADDR_MU_SHIFT, 5),
+                     (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0400),
+                     (BEFORE_TRAFFIC, model.ADDR_DELAY_THRESHOLD, 0x28)],
+             reads=[(146, model.ADDR_DELAY_STEPS), (146, model.ADDR_STATUS)],
+             delay_hold=64, expect_requests=2, step_actions=[ADAPT_OFF, CONTROL_RESET]),
 ]
 
 
@@ -156,48 +176,134 @@ def stimulus(spec, steps):
     return scenario.streams(source, spec.paths, rng, steps=steps)
 
 
-def run(spec, writes, marks):
-    steps = [(k, beat + model.STEP_NOTICE, samples) for k, beat, samples in marks]
+@dataclass
+class Placement:
+    writes: list
+    resets: list
+    reads: list
+    marks: list
+
+
+def run(spec, placement):
+    steps = [(k, beat + model.STEP_NOTICE, samples) for k, beat, samples in placement.marks]
     samples_i, samples_q = stimulus(spec, steps)
     tuser = np.zeros(len(samples_i), dtype=np.int64)
     for k, beat in spec.stray_marks:
         tuser[beat] |= 1 << k
-    for k, beat, _ in marks:
+    for k, beat, _ in placement.marks:
         tuser[beat] |= 1 << k
-    result = model.DbfModel(samples_i, samples_q, tuser, writes=writes, reads=spec.reads,
-                            pause=spec.pause, shifts=spec.shifts, delay_hold=spec.delay_hold,
-                            keep_frames=False).run()
+    reads = placement.reads + [(block, model.ADDR_STATUS) for block in placement.resets]
+    result = model.DbfModel(samples_i, samples_q, tuser, writes=placement.writes,
+                            reads=reads, pause=spec.pause, shifts=spec.shifts,
+                            delay_hold=spec.delay_hold, keep_frames=bool(spec.step_actions),
+                            control_resets=placement.resets).run()
     return result, samples_i, samples_q, tuser
+
+
+def block_after(result, cycle):
+    """First beam block whose tlast comes well after the cycle."""
+    return next(frame.beam_block for frame in result.frames
+                if frame.start + model.BEAM_LAST > cycle + model.DECISION_MARGIN)
+
+
+def swap_frame(beat):
+    first = beat + model.STEP_NOTICE
+    return first // model.BLOCK + (1 if first % model.BLOCK == 0 else 2)
 
 
 def place(spec):
     """Moves writes off decision points and adds a mark for every accepted request."""
-    writes = list(spec.writes)
-    marks = []
-    for attempt in range(16):
-        result, samples_i, samples_q, tuser = run(spec, writes, marks)
+    placement = Placement(list(spec.writes), [], list(spec.reads), [])
+    for attempt in range(24):
+        result, samples_i, samples_q, tuser = run(spec, placement)
 
         conflicts = {tag for _, tag, _ in result.timing_conflicts()}
         if conflicts:
-            writes = [(block + 1 if block in conflicts else block, address, data)
-                      for block, address, data in writes]
+            placement.writes = [(block + 1 if block in conflicts else block, address, data)
+                                for block, address, data in placement.writes]
+            placement.resets = [block + 1 if block in conflicts else block
+                                for block in placement.resets]
             continue
 
+        marks = placement.marks
         unmarked = result.requests[len(marks):]
         if not unmarked:
-            return writes, marks, result, samples_i, samples_q, tuser
+            return placement, result, samples_i, samples_q, tuser
         request = unmarked[0]
         if request.epoch != result.epoch or result.reframings:
             raise NotImplementedError("delay request in a case that re-frames")
         earliest = math.ceil((request.handshake + 1 + MARK_MARGIN) / model.BEAT_CYCLES)
+        action = spec.step_actions[len(marks)] if len(marks) < len(spec.step_actions) else None
+        if action is not None:
+            after = block_after(result, request.handshake)
+        if action == CONTROL_RESET:
+            done = result.frames[after].start + model.BEAM_LAST + RESET_CYCLES
+            earliest = math.ceil((done + MARK_MARGIN) / model.BEAT_CYCLES)
         block = max(-(-earliest // model.BLOCK), deadline_block(request))
         beat = model.BLOCK * block + MARK_OFFSET
         if beat + model.STEP_NOTICE >= len(samples_i):
-            return writes, marks, result, samples_i, samples_q, tuser
+            return placement, result, samples_i, samples_q, tuser
         marks.append((request.subarray, beat, request.samples))
         if len(marks) == spec.steps_before_freeze:
-            writes.append((request.window + 9, model.ADDR_DELAY_THRESHOLD, 0xFF))
+            placement.writes.append((request.window + 9, model.ADDR_DELAY_THRESHOLD, 0xFF))
+
+        # Adaptation stays off over the ramp window and its swap. The control reset turns
+        # delay requests off as well, so only adaptation comes back after it.
+        resume = swap_frame(beat) + RESUME_BLOCKS
+        if action == ADAPT_OFF:
+            placement.writes.append((after, model.ADDR_CONTROL, model.CONTROL_DELAY_ENABLE))
+            placement.writes.append((resume, model.ADDR_CONTROL,
+                                     model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE))
+        elif action == CONTROL_RESET:
+            placement.resets.append(after)
+            placement.writes.append((resume, model.ADDR_CONTROL, model.CONTROL_ADAPT))
+        if action is not None:
+            placement.reads.append((resume - 1, model.ADDR_STATUS))
     raise RuntimeError(f"{spec.name}: event placement did not settle")
+
+
+def check_frozen_steps(spec, placement, result):
+    """Each step of the frozen case lands on frozen weights and changes the beam.
+
+    Adaptation must be off from the ramp window's first frame to the swap, the control reset
+    must lie between the handshake and the mark, and the beam of the swap frame computed with
+    the weights of the frame before must differ from the case's beam, so that a bit-exact
+    comparison shows the ramp.
+    """
+    frames = {frame.index: frame for frame in result.frames}
+    steps = sorted((step for subarray in result.subarrays for step in subarray.steps),
+                   key=lambda step: step.ramp_valid)
+    if len(steps) < len(spec.step_actions):
+        raise RuntimeError(f"{spec.name}: {len(steps)} steps for {len(spec.step_actions)} actions")
+    for number, (action, step) in enumerate(zip(spec.step_actions, steps)):
+        k = step.subarray
+        if not step.applied:
+            raise RuntimeError(f"{spec.name}: step {number} is not applied within the case")
+        for f in range(step.ramp_window - 3, step.swap_frame + 1):
+            control = result.registers.value(model.ADDR_CONTROL, frames[f].start, decision=False)
+            if control & model.CONTROL_ADAPT:
+                raise RuntimeError(f"{spec.name}: adaptation is on in frame {f} of step {number}")
+        if action == CONTROL_RESET:
+            request = result.requests[number]
+            reset = placement.resets[0]
+            landing = frames[reset].start + model.BEAM_LAST
+            mark_time = result.present_time(k, step.mark_beat)
+            if not request.handshake < landing < landing + RESET_CYCLES < mark_time:
+                raise RuntimeError(f"{spec.name}: the control reset after block {reset} is not "
+                                   f"between the handshake and the mark of step {number}")
+        before = frames[step.swap_frame - 1].weights
+        frame = frames[step.swap_frame]
+        x_re, x_im = frame.x
+        w_re = frame.weights[0].copy()
+        w_im = frame.weights[1].copy()
+        w_re[k] = before[0][k]
+        w_im[k] = before[1][k]
+        if np.array_equal(w_re, frame.weights[0]) and np.array_equal(w_im, frame.weights[1]):
+            raise RuntimeError(f"{spec.name}: step {number} leaves the weights unchanged")
+        spec_re, spec_im = model.weighted_bins(x_re, x_im, w_re, w_im)
+        y_re, y_im = model.beam_samples(np.sum(spec_re, axis=0), np.sum(spec_im, axis=0))
+        if np.array_equal(y_re, frame.y[0]) and np.array_equal(y_im, frame.y[1]):
+            raise RuntimeError(f"{spec.name}: step {number} does not change the beam")
 
 
 def reframing_hazards(result):
@@ -249,7 +355,9 @@ def event_line(kind, block, address, data):
 
 
 def build(spec):
-    writes, marks, result, samples_i, samples_q, tuser = place(spec)
+    placement, result, samples_i, samples_q, tuser = place(spec)
+    writes = placement.writes
+    marks = placement.marks
 
     if len(result.requests) != spec.expect_requests:
         raise RuntimeError(f"{spec.name}: {len(result.requests)} delay requests, "
@@ -260,9 +368,12 @@ def build(spec):
     hazards = reframing_hazards(result)
     if hazards:
         raise RuntimeError(f"{spec.name}: " + "; ".join(hazards))
-    if len(result.reads) != len(spec.reads):
-        raise RuntimeError(f"{spec.name}: {len(spec.reads) - len(result.reads)} reads follow "
+    expected_reads = len(placement.reads) + len(placement.resets)
+    if len(result.reads) != expected_reads:
+        raise RuntimeError(f"{spec.name}: {expected_reads - len(result.reads)} reads follow "
                            f"a beam block that the case does not reach")
+    if spec.step_actions:
+        check_frozen_steps(spec, placement, result)
     overflows = [k for _, k, _ in result.overflows]
     if overflows != spec.expect_overflows:
         raise RuntimeError(f"{spec.name}: overflows on subarrays {overflows}, "
@@ -278,6 +389,8 @@ def build(spec):
 
     # Events in the order the testbench takes them
     events = []
+    for block in placement.resets:
+        events.append((block, -1, event_line(KIND_CONTROL_RESET, block, 0, 0)))
     for block, address, data in writes:
         events.append((block, 0, event_line(KIND_WRITE, block, address, data)))
     for request in result.requests:
@@ -311,10 +424,12 @@ def build(spec):
                       for beat in range(len(samples_i))],
         "beam.hex": [f"{line:09X}" for line in result.beam_lines()],
         "events.hex": [line for _, _, line in events],
-    }, result, writes, marks
+    }, result, placement
 
 
-def summary(spec, result, writes, marks):
+def summary(spec, result, placement):
+    writes = placement.writes
+    marks = placement.marks
     cost = [model.cma_cost(frame.y[0], frame.y[1], frame.modulus) for frame in result.frames]
     quarter = max(1, len(cost) // 4)
     updates = sum(1 for window in result.windows if window.updates)
@@ -326,6 +441,8 @@ def summary(spec, result, writes, marks):
     for block, address, data in writes:
         if block != BEFORE_TRAFFIC:
             lines.append(f"  write 0x{address:02X} = 0x{data:X} after beam block {block}")
+    for block in placement.resets:
+        lines.append(f"  control reset after beam block {block}")
     for request, (k, beat, samples) in zip(result.requests, marks):
         lines.append(f"  request subarray {request.subarray} d = {request.samples} from "
                      f"window {request.window}, mark at beat {beat}")
@@ -352,13 +469,13 @@ def main():
     for spec in CASES:
         if args.only and spec.name not in args.only:
             continue
-        files, result, writes, marks = build(spec)
+        files, result, placement = build(spec)
         directory = os.path.join(args.out, spec.name)
         os.makedirs(directory, exist_ok=True)
         for name, lines in files.items():
             with open(os.path.join(directory, name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
-        print(summary(spec, result, writes, marks))
+        print(summary(spec, result, placement))
     return 0
 
 

@@ -63,6 +63,7 @@ package dbf_tb_pkg;
   localparam int EVENT_WRITE = 8'h01;
   localparam int EVENT_DELAY = 8'h02;
   localparam int EVENT_READ = 8'h03;
+  localparam int EVENT_CONTROL_RESET = 8'h04;
   localparam int BLOCK_SETUP = 16'hFFFF;
 
   function automatic logic register_mapped(logic [7:0] addr);

@@ -328,7 +328,8 @@ module dbf_top_tb;
         delay_samples_expected[delay_total] = events[i][7:0];
         delay_deadline[delay_total] = events[i][55:40] * BLOCK_BEATS;
         delay_total = delay_total + 1;
-      end else if (events[i][63:56] == EVENT_WRITE || events[i][63:56] == EVENT_READ) begin
+      end else if (events[i][63:56] == EVENT_WRITE || events[i][63:56] == EVENT_READ
+                   || events[i][63:56] == EVENT_CONTROL_RESET) begin
         events_due = events_due + 1;
       end else begin
         fail($sformatf("events.hex line %0d has kind %02h", i + 1, events[i][63:56]));
@@ -1070,6 +1071,18 @@ module dbf_top_tb;
     end
   endtask
 
+  // A minimum-length control reset in traffic returns the registers to their defaults and
+  // keeps the core going, with its pending step.
+  task automatic control_reset_alone(int block);
+    logic [31:0] data;
+    pulse_resets(1'b0, 1'b1, 0, ADDR_CONTROL, data);
+    if (data != 0) begin
+      fail($sformatf("cycle %0d: CONTROL reads 0x%08h in the first access after the control reset", cycle, data));
+    end
+    set_defaults();
+    expect_configuration($sformatf("after the control reset after beam block %0d", block));
+  endtask
+
   task automatic run_events(int block, int only_kind);
     int kind;
 
@@ -1082,6 +1095,8 @@ module dbf_top_tb;
       if (events[i][55:40] == block && kind != EVENT_DELAY && (only_kind == 0 || kind == only_kind)) begin
         if (kind == EVENT_WRITE) begin
           case_write(events[i][39:32], events[i][31:0]);
+        end else if (kind == EVENT_CONTROL_RESET) begin
+          control_reset_alone(block);
         end else begin
           expect_register(events[i][39:32], events[i][31:0], $sformatf("after beam block %0d", block));
         end
@@ -1296,7 +1311,7 @@ module dbf_top_tb;
     final_block = last - 3;
 
     case (test)
-      "workload", "delay", "config", "steps", "slope": begin
+      "workload", "delay", "config", "steps", "slope", "frozen": begin
         if (block == final_block) begin
           expect_status(4'b0001, "in steady traffic");
           expect_counters(0, 0, "in steady traffic");
@@ -1709,13 +1724,14 @@ module dbf_top_tb;
       "resets": run_resets();
       "lock", "overflow": run_lock();
       "backpressure": run_backpressure();
-      "delay", "steps", "slope": run_delay();
+      "delay", "steps", "slope", "frozen": run_delay();
       "config": run_config();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
     if ((test == "workload" || test == "lock" || test == "overflow" || test == "delay" || test == "steps"
-         || test == "slope" || test == "config" || test == "backpressure") && events_done != events_due) begin
+         || test == "slope" || test == "frozen" || test == "config" || test == "backpressure")
+        && events_done != events_due) begin
       fail($sformatf("%0d of the case's %0d register events ran", events_done, events_due));
     end
     if (delay_next < delay_total && delay_deadline[delay_next] <= beats_offered
