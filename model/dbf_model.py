@@ -49,6 +49,7 @@ CONTROL_CLEAR = 0x200
 CMA_FIRST_READ = 694
 GRADIENT_START = 895
 SLOPE_VALID = 2200
+SWAP_CYCLE = 140
 STEP_NOTICE = 768
 
 # Handshake timing around the schedule. These are estimates of the ingress, the top's
@@ -570,7 +571,11 @@ class DbfModel:
                 f = 0
                 checked = -math.inf
                 continue
-            self._frame(f)
+
+            # An overflow before the bank swap of this frame re-frames while the frame runs,
+            # and the windows that it cancels neither swap nor read back in it.
+            cut = self._overflow(f + 1, due - 1, due + SWAP_CYCLE) is not None
+            self._frame(f, cut)
             self.last_start = due
             f += 1
         self.delay_unit.finish()
@@ -667,18 +672,18 @@ class DbfModel:
     def lock_losses(self):
         return [r for r in self.reframings if r.counted]
 
-    def _frame(self, f):
+    def _frame(self, f, cut=False):
         start = self.frame_start(f)
         origin = self.epoch_origin + BLOCK * f
 
         # Weight memory gap, then the bank swap at the first multiply read
         reports = [None] * SUBARRAYS
         for k, subarray in enumerate(self.subarrays):
-            reports[k] = self._gap(k, subarray, f)
+            reports[k] = self._gap(k, subarray, f, cut)
         if any(report is not None for report in reports):
             self._top_delay(f, reports)
         for subarray in self.subarrays:
-            if f in subarray.swaps:
+            if f in subarray.swaps and not cut:
                 new_re, new_im = subarray.swaps.pop(f)
                 idle = 1 - subarray.in_use
                 subarray.banks_re[idle] = new_re
@@ -758,7 +763,7 @@ class DbfModel:
                                  (error_re, error_im) if keep else None,
                                  block))
 
-    def _gap(self, k, subarray, f):
+    def _gap(self, k, subarray, f, cut):
         report = None
         for n, window in sorted(subarray.windows.items()):
             if f == n + 3:
@@ -776,7 +781,7 @@ class DbfModel:
             elif f == n + 6 and window.kind == "ramp":
                 subarray.step.applied = True
                 subarray.step = None
-            elif f == n + 8:
+            elif f == n + 8 and not cut:
                 report = self._read_back(subarray, window)
                 del subarray.windows[n]
                 self.windows.append(window)

@@ -28,6 +28,8 @@ BLOCK_BEATS = model.BLOCK
 MARK_OFFSET = 21
 MARK_MARGIN = 128
 INPUT_CYCLES = 130
+EARLY = "early"
+INVERSE_BLOCK = "inverse block"
 
 # What software does once a request is accepted, in the frozen case
 ADAPT_OFF = "adapt off"
@@ -61,6 +63,7 @@ class CaseSpec:
     stray_marks: list = field(default_factory=list)
     steps_before_freeze: int = None
     step_actions: list = field(default_factory=list)
+    reframing_cover: list = field(default_factory=list)
     samples_per_symbol: int = 4
 
 
@@ -101,24 +104,24 @@ CASES = [
              reads=[(52, model.ADDR_MU_SHIFT), (52, model.ADDR_MODULUS),
                     (52, model.ADDR_CONTROL), (60, model.ADDR_STATUS)]),
     # One loss of lock for each subarray, with status and counters read after each re-lock and
-    # cleared after the first. The block of each loss keeps the re-framing clear of a
-    # gradient inverse, see reframing_hazards.
+    # cleared after the first. Subarray 2 loses lock in the block in which the gradient
+    # inverse of an updating window starts.
     CaseSpec("lock", 4, 100, WORKLOAD_PATHS,
              writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT),
                      (31, model.ADDR_CONTROL, model.CONTROL_ADAPT | model.CONTROL_CLEAR)],
              reads=[(block, address) for block in (30, 50, 70, 85) for address in LOCK_READS],
              pause=(1, 64 * 20 + 17, 40),
-             shifts=hiccup(2, 41) + hiccup(3, 62) + hiccup(0, 83),
-             expect_lock_losses=4),
-    # An overflow on each subarray in turn. Each burst starts where its overflow lands more
-    # than 200 cycles into a frame, see reframing_hazards.
+             shifts=hiccup(2, 42) + hiccup(3, 62) + hiccup(0, 83),
+             expect_lock_losses=4, reframing_cover=[INVERSE_BLOCK]),
+    # An overflow on each subarray in turn. The first lands 55 cycles into a frame, while the
+    # frame still reads its input, and the others more than 200 cycles in.
     CaseSpec("overflow", 7, 101, WORKLOAD_PATHS,
              writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT),
                      (46, model.ADDR_CONTROL, model.CONTROL_ADAPT | model.CONTROL_CLEAR)],
              reads=[(block, address) for block in (28, 45, 62, 80) for address in LOCK_READS],
-             shifts=(burst(3, 1150, 1295) + burst(0, 2490, 2635) + burst(1, 3770, 3915)
+             shifts=(burst(3, 1130, 1295) + burst(0, 2490, 2635) + burst(1, 3770, 3915)
                      + burst(2, 5050, 5195)),
-             expect_lock_losses=4, expect_overflows=[3, 0, 1, 2]),
+             expect_lock_losses=4, expect_overflows=[3, 0, 1, 2], reframing_cover=[EARLY]),
     # The slope sum follows the power centroid of the taps, so the initial tap holds it near
     # tap 32. A small initial gain and the fastest stable step let subarray 3 drift past one
     # sample within the case. The threshold is raised once the request is out, so that the
@@ -306,16 +309,13 @@ def check_frozen_steps(spec, placement, result):
             raise RuntimeError(f"{spec.name}: step {number} does not change the beam")
 
 
-def reframing_hazards(result):
-    """Re-framings that the committed cases still avoid, though the specification allows them.
-
-    Both used to fail on the RTL and were fixed there; cases that reach them are still to be
-    added to the bench.
+def reframing_situations(result):
+    """Re-framings that a case must reach on purpose, as (kind, description).
 
     A re-framing in the first 130 cycles of a frame leaves that frame's input and slot release
-    running into the new framing, and one late in the block in which an updating window's
-    gradient inverse starts trips the partition's check of the transform slots. The end of
-    the stream is a loss of lock as well.
+    running into the new framing. One late in the block in which an updating window's gradient
+    inverse starts drops that inverse and the rest of the window from the transform slots. The
+    end of the stream is a loss of lock as well.
     """
     starts = {(frame.epoch, frame.index): frame.start for frame in result.frames}
 
@@ -328,13 +328,15 @@ def reframing_hazards(result):
             continue
         cycle = r.time - starts[(r.epoch, r.frame - 1)]
         if cycle < INPUT_CYCLES:
-            found.append(f"re-framing at cycle {cycle} of frame {r.frame - 1} of epoch {r.epoch}")
+            found.append((EARLY, f"re-framing at cycle {cycle} of frame {r.frame - 1} "
+                                 f"of epoch {r.epoch}"))
         elif inverse_runs(r.cancelled, r.frame - 1):
-            found.append(f"re-framing while block {r.frame - 1} of epoch {r.epoch} starts a "
-                         f"gradient inverse")
+            found.append((INVERSE_BLOCK, f"re-framing while block {r.frame - 1} of epoch "
+                                         f"{r.epoch} starts a gradient inverse"))
     last = result.frames[-1].index
     if inverse_runs([w for s in result.subarrays for w in s.windows.values()], last):
-        found.append(f"end of the stream while block {last} starts a gradient inverse")
+        found.append((INVERSE_BLOCK, f"end of the stream while block {last} starts a "
+                                     f"gradient inverse"))
     return found
 
 
@@ -365,9 +367,10 @@ def build(spec):
     if len(result.lock_losses) != spec.expect_lock_losses:
         raise RuntimeError(f"{spec.name}: {len(result.lock_losses)} lock losses, "
                            f"expected {spec.expect_lock_losses}")
-    hazards = reframing_hazards(result)
-    if hazards:
-        raise RuntimeError(f"{spec.name}: " + "; ".join(hazards))
+    reached = {kind for kind, _ in reframing_situations(result)}
+    if not reached >= set(spec.reframing_cover):
+        raise RuntimeError(f"{spec.name}: the case does not reach the re-framings "
+                           f"{sorted(set(spec.reframing_cover) - reached)}")
     expected_reads = len(placement.reads) + len(placement.resets)
     if len(result.reads) != expected_reads:
         raise RuntimeError(f"{spec.name}: {expected_reads - len(result.reads)} reads follow "
@@ -452,6 +455,8 @@ def summary(spec, result, placement):
             cause += f" by an overflow of subarray {r.overflow[0]} at beat {r.overflow[1]}"
         lines.append(f"  {cause} at frame {r.frame} of epoch {r.epoch}, sync beat "
                      f"{r.sync_beat}, {r.missed} blocks missed")
+    for _, description in reframing_situations(result):
+        lines.append(f"  {description}")
     return "\n".join(lines)
 
 
