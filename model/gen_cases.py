@@ -125,14 +125,18 @@ CASES = [
     # The slope sum follows the power centroid of the taps, so the initial tap holds it near
     # tap 32. A small initial gain and the fastest stable step let subarray 3 drift past one
     # sample within the case. The threshold is raised once the request is out, so that the
-    # common delay of the array, which wanders at this step, asks for no second step.
-    CaseSpec("delay", 1, 80, DELAY_PATHS,
+    # common delay of the array, which wanders at this step, asks for no second step. It is
+    # lowered again after block 504, so that subarray 3 asks for its second step more than
+    # 506 blocks into the framing, where the block count needs its top bit.
+    CaseSpec("delay", 1, 548, DELAY_PATHS,
              writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL,
                       model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE),
                      (BEFORE_TRAFFIC, model.ADDR_MU_SHIFT, 5),
-                     (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0400)],
-             reads=[(76, model.ADDR_DELAY_STEPS), (76, model.ADDR_STATUS)],
-             delay_hold=64, expect_requests=1, steps_before_freeze=1),
+                     (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0400),
+                     (504, model.ADDR_DELAY_THRESHOLD, 0x10)],
+             reads=[(76, model.ADDR_DELAY_STEPS), (76, model.ADDR_STATUS),
+                    (544, model.ADDR_DELAY_STEPS), (544, model.ADDR_STATUS)],
+             delay_hold=64, expect_requests=2, steps_before_freeze=1),
     # Steps of three samples for subarrays 2 and 1, odd so that the ramp takes every angle.
     # Marks that follow no request come on every subarray before the requests, two of them
     # on subarray 1.
@@ -396,8 +400,8 @@ def build(spec):
         events.append((block, -1, event_line(KIND_CONTROL_RESET, block, 0, 0)))
     for block, address, data in writes:
         events.append((block, 0, event_line(KIND_WRITE, block, address, data)))
-    for request in result.requests:
-        block = next(beat for k, beat, _ in marks if k == request.subarray) // model.BLOCK
+    for request, (_, beat, _) in zip(result.requests, marks):
+        block = beat // model.BLOCK
         if deadline_block(request) > block:
             raise RuntimeError(f"{spec.name}: request for subarray {request.subarray} "
                                f"comes too late for its mark")
