@@ -2,8 +2,8 @@
 """Recompute the spectra, weight updates and slope sums of a dbf_subarray_tb +dump log.
 
 The samples follow the bench's formula, the transform is the bit-exact model in model/xform.py,
-and every other step is written from the number formats of the specification. Only the frames
-before the first re-framing are checked.
+and every other step is written from the number formats of the specification. Each framing is
+checked on its own, with its blocks numbered from its sync beat.
 """
 import pathlib
 import sys

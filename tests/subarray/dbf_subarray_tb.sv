@@ -201,6 +201,8 @@ module dbf_subarray_tb;
   logic lost = 1'b0;
   int   quiet_until = 0;
   int   started_cycle[$];
+  int   grid_origin = -1;
+  int   last_start = -1;
 
   always @(negedge clk) begin
     frm_start = 1'b0;
@@ -225,11 +227,21 @@ module dbf_subarray_tb;
           frame_index.delete();
         end
       end else if (next_frame < 0) begin
-        // frm_ready shows a re-framing two cycles after frm_restart. We wait longer than the
-        // top's 32 cycles, so that the bursts, which end a block up to 128 cycles late, keep
-        // the lock.
+        // frm_ready shows a re-framing two cycles after frm_restart. The first frame waits
+        // longer than the top's 32 cycles, so that the bursts, which end a block up to 128
+        // cycles late, keep the lock. The transforms keep the 128-cycle grid of that frame
+        // and ignore a start off it, so a re-lock waits 32 cycles and then for the grid, at
+        // least 512 cycles after the last start, as the top does.
         if (frm_ready && now >= hold_until && now >= quiet_until) begin
-          next_frame = now + 32 + 128;
+          if (grid_origin < 0) begin
+            next_frame = now + 32 + 128;
+          end else begin
+            next_frame = now + 32;
+            if (next_frame < last_start + 512) begin
+              next_frame = last_start + 512;
+            end
+            next_frame = next_frame + (128 - (next_frame - grid_origin) % 128) % 128;
+          end
         end
       end else if (now == next_frame - 1) begin
         if (!frm_ready) begin
@@ -237,6 +249,10 @@ module dbf_subarray_tb;
         end
       end else if (now == next_frame) begin
         frm_start = 1'b1;
+        if (grid_origin < 0) begin
+          grid_origin = now;
+        end
+        last_start = now;
         frame_cycle.push_back(now);
         frame_index.push_back(frames);
         started_cycle.push_back(now);
