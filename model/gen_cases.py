@@ -31,7 +31,9 @@ INPUT_CYCLES = 130
 EARLY = "early"
 INVERSE_BLOCK = "inverse block"
 
-# What software does once a request is accepted, in the frozen case
+# What software does once a request is accepted, in the frozen case. The control reset, its
+# held read and the register check after it take the testbench about 160 cycles from the
+# tlast, and the mark comes after them.
 ADAPT_OFF = "adapt off"
 CONTROL_RESET = "control reset"
 RESUME_BLOCKS = 4
