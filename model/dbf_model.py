@@ -49,6 +49,7 @@ CONTROL_CLEAR = 0x200
 CMA_FIRST_READ = 694
 GRADIENT_START = 895
 SLOPE_VALID = 2200
+SWAP_CYCLE = 140
 STEP_NOTICE = 768
 
 # Handshake timing around the schedule. These are estimates of the ingress, the top's
@@ -405,12 +406,14 @@ class DbfModel:
     of one stream's timing; a positive one is a pause, and a negative one is a lead that the
     stream gains at one beat every two cycles. delay_hold: cycles the front end holds
     dly_ready low after dly_valid rises. ramp_commands: (subarray, cycle, samples) given
-    straight to a partition's ramp port, for studies of the step alone.
+    straight to a partition's ramp port, for studies of the step alone. control_resets:
+    blocks after whose tlast the control reset alone is pulsed, which returns the registers
+    to their reset values and keeps every core state.
     """
 
     def __init__(self, samples_i, samples_q, tuser=None, writes=(), reads=(), pause=None,
                  shifts=(), delay_hold=0, keep_frames=True, error_descent=ERROR_DESCENT,
-                 error_shift=ERROR_SHIFT, ramp_commands=()):
+                 error_shift=ERROR_SHIFT, ramp_commands=(), control_resets=()):
         self.samples_i = np.asarray(samples_i, dtype=np.int64)
         self.samples_q = np.asarray(samples_q, dtype=np.int64)
         self.beats = self.samples_i.shape[0]
@@ -431,6 +434,7 @@ class DbfModel:
             self.pending_writes.setdefault(block, []).append((address, data))
         for block, address in reads:
             self.pending_reads.setdefault(block, []).append(address)
+        self.control_resets = set(control_resets)
         self.read_times = []
         self.reads = []
 
@@ -567,7 +571,11 @@ class DbfModel:
                 f = 0
                 checked = -math.inf
                 continue
-            self._frame(f)
+
+            # An overflow before the bank swap of this frame re-frames while the frame runs,
+            # and the windows that it cancels neither swap nor read back in it.
+            cut = self._overflow(f + 1, due - 1, due + SWAP_CYCLE) is not None
+            self._frame(f, cut)
             self.last_start = due
             f += 1
         self.delay_unit.finish()
@@ -664,18 +672,18 @@ class DbfModel:
     def lock_losses(self):
         return [r for r in self.reframings if r.counted]
 
-    def _frame(self, f):
+    def _frame(self, f, cut=False):
         start = self.frame_start(f)
         origin = self.epoch_origin + BLOCK * f
 
         # Weight memory gap, then the bank swap at the first multiply read
         reports = [None] * SUBARRAYS
         for k, subarray in enumerate(self.subarrays):
-            reports[k] = self._gap(k, subarray, f)
+            reports[k] = self._gap(k, subarray, f, cut)
         if any(report is not None for report in reports):
             self._top_delay(f, reports)
         for subarray in self.subarrays:
-            if f in subarray.swaps:
+            if f in subarray.swaps and not cut:
                 new_re, new_im = subarray.swaps.pop(f)
                 idle = 1 - subarray.in_use
                 subarray.banks_re[idle] = new_re
@@ -719,6 +727,9 @@ class DbfModel:
         last = start + BEAM_LAST
         landing = last + (WRITE_LANDING[0] + WRITE_LANDING[1]) // 2
         spread = (WRITE_LANDING[0] - (landing - last), WRITE_LANDING[1] - (landing - last))
+        if block in self.control_resets:
+            for address, data in REGISTER_RESET.items():
+                self._write(landing, address, data, spread, block)
         for address, data in self.pending_writes.pop(block, []):
             self._write(landing, address, data, spread, block)
         for address in self.pending_reads.pop(block, []):
@@ -752,7 +763,7 @@ class DbfModel:
                                  (error_re, error_im) if keep else None,
                                  block))
 
-    def _gap(self, k, subarray, f):
+    def _gap(self, k, subarray, f, cut):
         report = None
         for n, window in sorted(subarray.windows.items()):
             if f == n + 3:
@@ -770,7 +781,7 @@ class DbfModel:
             elif f == n + 6 and window.kind == "ramp":
                 subarray.step.applied = True
                 subarray.step = None
-            elif f == n + 8:
+            elif f == n + 8 and not cut:
                 report = self._read_back(subarray, window)
                 del subarray.windows[n]
                 self.windows.append(window)

@@ -20,6 +20,7 @@ BEFORE_TRAFFIC = -1
 KIND_WRITE = 0x01
 KIND_REQUEST = 0x02
 KIND_READ = 0x03
+KIND_CONTROL_RESET = 0x04
 
 BLOCK_BEATS = model.BLOCK
 
@@ -27,6 +28,16 @@ BLOCK_BEATS = model.BLOCK
 MARK_OFFSET = 21
 MARK_MARGIN = 128
 INPUT_CYCLES = 130
+EARLY = "early"
+INVERSE_BLOCK = "inverse block"
+
+# What software does once a request is accepted, in the frozen case. The control reset, its
+# held read and the register check after it take the testbench about 160 cycles from the
+# tlast, and the mark comes after them.
+ADAPT_OFF = "adapt off"
+CONTROL_RESET = "control reset"
+RESUME_BLOCKS = 4
+RESET_CYCLES = 160
 
 WORKLOAD_PATHS = [Path(0.0, 1.0, 0.0), Path(0.4, 0.9, 1.0), Path(-0.3, 1.1, 2.5),
                   Path(0.7, 0.8, -1.2)]
@@ -53,6 +64,8 @@ class CaseSpec:
     expect_overflows: list = field(default_factory=list)
     stray_marks: list = field(default_factory=list)
     steps_before_freeze: int = None
+    step_actions: list = field(default_factory=list)
+    reframing_cover: list = field(default_factory=list)
     samples_per_symbol: int = 4
 
 
@@ -93,35 +106,39 @@ CASES = [
              reads=[(52, model.ADDR_MU_SHIFT), (52, model.ADDR_MODULUS),
                     (52, model.ADDR_CONTROL), (60, model.ADDR_STATUS)]),
     # One loss of lock for each subarray, with status and counters read after each re-lock and
-    # cleared after the first. The block of each loss keeps the re-framing clear of a
-    # gradient inverse, see reframing_hazards.
+    # cleared after the first. Subarray 2 loses lock in the block in which the gradient
+    # inverse of an updating window starts.
     CaseSpec("lock", 4, 100, WORKLOAD_PATHS,
              writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT),
                      (31, model.ADDR_CONTROL, model.CONTROL_ADAPT | model.CONTROL_CLEAR)],
              reads=[(block, address) for block in (30, 50, 70, 85) for address in LOCK_READS],
              pause=(1, 64 * 20 + 17, 40),
-             shifts=hiccup(2, 41) + hiccup(3, 62) + hiccup(0, 83),
-             expect_lock_losses=4),
-    # An overflow on each subarray in turn. Each burst starts where its overflow lands more
-    # than 200 cycles into a frame, see reframing_hazards.
+             shifts=hiccup(2, 42) + hiccup(3, 62) + hiccup(0, 83),
+             expect_lock_losses=4, reframing_cover=[INVERSE_BLOCK]),
+    # An overflow on each subarray in turn. The first lands 55 cycles into a frame, while the
+    # frame still reads its input, and the others more than 200 cycles in.
     CaseSpec("overflow", 7, 101, WORKLOAD_PATHS,
              writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL, model.CONTROL_ADAPT),
                      (46, model.ADDR_CONTROL, model.CONTROL_ADAPT | model.CONTROL_CLEAR)],
              reads=[(block, address) for block in (28, 45, 62, 80) for address in LOCK_READS],
-             shifts=(burst(3, 1150, 1295) + burst(0, 2490, 2635) + burst(1, 3770, 3915)
+             shifts=(burst(3, 1130, 1295) + burst(0, 2490, 2635) + burst(1, 3770, 3915)
                      + burst(2, 5050, 5195)),
-             expect_lock_losses=4, expect_overflows=[3, 0, 1, 2]),
+             expect_lock_losses=4, expect_overflows=[3, 0, 1, 2], reframing_cover=[EARLY]),
     # The slope sum follows the power centroid of the taps, so the initial tap holds it near
     # tap 32. A small initial gain and the fastest stable step let subarray 3 drift past one
     # sample within the case. The threshold is raised once the request is out, so that the
-    # common delay of the array, which wanders at this step, asks for no second step.
-    CaseSpec("delay", 1, 80, DELAY_PATHS,
+    # common delay of the array, which wanders at this step, asks for no second step. It is
+    # lowered again after block 504, so that subarray 3 asks for its second step more than
+    # 506 blocks into the framing, where the block count needs its top bit.
+    CaseSpec("delay", 1, 548, DELAY_PATHS,
              writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL,
                       model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE),
                      (BEFORE_TRAFFIC, model.ADDR_MU_SHIFT, 5),
-                     (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0400)],
-             reads=[(76, model.ADDR_DELAY_STEPS), (76, model.ADDR_STATUS)],
-             delay_hold=64, expect_requests=1, steps_before_freeze=1),
+                     (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0400),
+                     (504, model.ADDR_DELAY_THRESHOLD, 0x10)],
+             reads=[(76, model.ADDR_DELAY_STEPS), (76, model.ADDR_STATUS),
+                    (544, model.ADDR_DELAY_STEPS), (544, model.ADDR_STATUS)],
+             delay_hold=64, expect_requests=2, steps_before_freeze=1),
     # Steps of three samples for subarrays 2 and 1, odd so that the ramp takes every angle.
     # Marks that follow no request come on every subarray before the requests, two of them
     # on subarray 1.
@@ -146,6 +163,18 @@ CASES = [
                      (BEFORE_TRAFFIC, model.ADDR_DELAY_THRESHOLD, 0x0C)],
              reads=[(60, model.ADDR_DELAY_STEPS), (60, model.ADDR_STATUS)],
              delay_hold=64, expect_requests=1, steps_before_freeze=1),
+    # Weights frozen by software follow the steps that the block requested. Adaptation goes off
+    # right after the first request is accepted and comes back four blocks after its swap. The
+    # control reset alone follows the second request before its mark, which turns adaptation
+    # and delay requests off and leaves the step pending; adaptation is then set again.
+    CaseSpec("frozen", 6, 150, STEPS_PATHS,
+             writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL,
+                      model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE),
+                     (BEFORE_TRAFFIC, model.ADDR_MU_SHIFT, 5),
+                     (BEFORE_TRAFFIC, model.ADDR_INIT_GAIN, 0x0400),
+                     (BEFORE_TRAFFIC, model.ADDR_DELAY_THRESHOLD, 0x28)],
+             reads=[(146, model.ADDR_DELAY_STEPS), (146, model.ADDR_STATUS)],
+             delay_hold=64, expect_requests=2, step_actions=[ADAPT_OFF, CONTROL_RESET]),
 ]
 
 
@@ -156,60 +185,143 @@ def stimulus(spec, steps):
     return scenario.streams(source, spec.paths, rng, steps=steps)
 
 
-def run(spec, writes, marks):
-    steps = [(k, beat + model.STEP_NOTICE, samples) for k, beat, samples in marks]
+@dataclass
+class Placement:
+    writes: list
+    resets: list
+    reads: list
+    marks: list
+
+
+def run(spec, placement):
+    steps = [(k, beat + model.STEP_NOTICE, samples) for k, beat, samples in placement.marks]
     samples_i, samples_q = stimulus(spec, steps)
     tuser = np.zeros(len(samples_i), dtype=np.int64)
     for k, beat in spec.stray_marks:
         tuser[beat] |= 1 << k
-    for k, beat, _ in marks:
+    for k, beat, _ in placement.marks:
         tuser[beat] |= 1 << k
-    result = model.DbfModel(samples_i, samples_q, tuser, writes=writes, reads=spec.reads,
-                            pause=spec.pause, shifts=spec.shifts, delay_hold=spec.delay_hold,
-                            keep_frames=False).run()
+    reads = placement.reads + [(block, model.ADDR_STATUS) for block in placement.resets]
+    result = model.DbfModel(samples_i, samples_q, tuser, writes=placement.writes,
+                            reads=reads, pause=spec.pause, shifts=spec.shifts,
+                            delay_hold=spec.delay_hold, keep_frames=bool(spec.step_actions),
+                            control_resets=placement.resets).run()
     return result, samples_i, samples_q, tuser
+
+
+def block_after(result, cycle):
+    """First beam block whose tlast comes well after the cycle."""
+    return next(frame.beam_block for frame in result.frames
+                if frame.start + model.BEAM_LAST > cycle + model.DECISION_MARGIN)
+
+
+def swap_frame(beat):
+    first = beat + model.STEP_NOTICE
+    return first // model.BLOCK + (1 if first % model.BLOCK == 0 else 2)
 
 
 def place(spec):
     """Moves writes off decision points and adds a mark for every accepted request."""
-    writes = list(spec.writes)
-    marks = []
-    for attempt in range(16):
-        result, samples_i, samples_q, tuser = run(spec, writes, marks)
+    placement = Placement(list(spec.writes), [], list(spec.reads), [])
+    for attempt in range(24):
+        result, samples_i, samples_q, tuser = run(spec, placement)
 
         conflicts = {tag for _, tag, _ in result.timing_conflicts()}
         if conflicts:
-            writes = [(block + 1 if block in conflicts else block, address, data)
-                      for block, address, data in writes]
+            placement.writes = [(block + 1 if block in conflicts else block, address, data)
+                                for block, address, data in placement.writes]
+            placement.resets = [block + 1 if block in conflicts else block
+                                for block in placement.resets]
             continue
 
+        marks = placement.marks
         unmarked = result.requests[len(marks):]
         if not unmarked:
-            return writes, marks, result, samples_i, samples_q, tuser
+            return placement, result, samples_i, samples_q, tuser
         request = unmarked[0]
         if request.epoch != result.epoch or result.reframings:
             raise NotImplementedError("delay request in a case that re-frames")
         earliest = math.ceil((request.handshake + 1 + MARK_MARGIN) / model.BEAT_CYCLES)
+        action = spec.step_actions[len(marks)] if len(marks) < len(spec.step_actions) else None
+        if action is not None:
+            after = block_after(result, request.handshake)
+        if action == CONTROL_RESET:
+            done = result.frames[after].start + model.BEAM_LAST + RESET_CYCLES
+            earliest = math.ceil((done + MARK_MARGIN) / model.BEAT_CYCLES)
         block = max(-(-earliest // model.BLOCK), deadline_block(request))
         beat = model.BLOCK * block + MARK_OFFSET
         if beat + model.STEP_NOTICE >= len(samples_i):
-            return writes, marks, result, samples_i, samples_q, tuser
+            return placement, result, samples_i, samples_q, tuser
         marks.append((request.subarray, beat, request.samples))
         if len(marks) == spec.steps_before_freeze:
-            writes.append((request.window + 9, model.ADDR_DELAY_THRESHOLD, 0xFF))
+            placement.writes.append((request.window + 9, model.ADDR_DELAY_THRESHOLD, 0xFF))
+
+        # Adaptation stays off over the ramp window and its swap. The control reset turns
+        # delay requests off as well, so only adaptation comes back after it.
+        resume = swap_frame(beat) + RESUME_BLOCKS
+        if action == ADAPT_OFF:
+            placement.writes.append((after, model.ADDR_CONTROL, model.CONTROL_DELAY_ENABLE))
+            placement.writes.append((resume, model.ADDR_CONTROL,
+                                     model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE))
+        elif action == CONTROL_RESET:
+            placement.resets.append(after)
+            placement.writes.append((resume, model.ADDR_CONTROL, model.CONTROL_ADAPT))
+        if action is not None:
+            placement.reads.append((resume - 1, model.ADDR_STATUS))
     raise RuntimeError(f"{spec.name}: event placement did not settle")
 
 
-def reframing_hazards(result):
-    """Re-framings that the committed cases still avoid, though the specification allows them.
+def check_frozen_steps(spec, placement, result):
+    """Each step of the frozen case lands on frozen weights and changes the beam.
 
-    Both used to fail on the RTL and were fixed there; cases that reach them are still to be
-    added to the bench.
+    Adaptation must be off from the ramp window's first frame to the swap, the control reset
+    must lie between the handshake and the mark, and the beam of the swap frame computed with
+    the weights of the frame before must differ from the case's beam, so that a bit-exact
+    comparison shows the ramp.
+    """
+    frames = {frame.index: frame for frame in result.frames}
+    steps = sorted((step for subarray in result.subarrays for step in subarray.steps),
+                   key=lambda step: step.ramp_valid)
+    if len(steps) < len(spec.step_actions):
+        raise RuntimeError(f"{spec.name}: {len(steps)} steps for {len(spec.step_actions)} actions")
+    for number, (action, step) in enumerate(zip(spec.step_actions, steps)):
+        k = step.subarray
+        if not step.applied:
+            raise RuntimeError(f"{spec.name}: step {number} is not applied within the case")
+        for f in range(step.ramp_window - 3, step.swap_frame + 1):
+            control = result.registers.value(model.ADDR_CONTROL, frames[f].start, decision=False)
+            if control & model.CONTROL_ADAPT:
+                raise RuntimeError(f"{spec.name}: adaptation is on in frame {f} of step {number}")
+        if action == CONTROL_RESET:
+            request = result.requests[number]
+            reset = placement.resets[0]
+            landing = frames[reset].start + model.BEAM_LAST
+            mark_time = result.present_time(k, step.mark_beat)
+            if not request.handshake < landing < landing + RESET_CYCLES < mark_time:
+                raise RuntimeError(f"{spec.name}: the control reset after block {reset} is not "
+                                   f"between the handshake and the mark of step {number}")
+        before = frames[step.swap_frame - 1].weights
+        frame = frames[step.swap_frame]
+        x_re, x_im = frame.x
+        w_re = frame.weights[0].copy()
+        w_im = frame.weights[1].copy()
+        w_re[k] = before[0][k]
+        w_im[k] = before[1][k]
+        if np.array_equal(w_re, frame.weights[0]) and np.array_equal(w_im, frame.weights[1]):
+            raise RuntimeError(f"{spec.name}: step {number} leaves the weights unchanged")
+        spec_re, spec_im = model.weighted_bins(x_re, x_im, w_re, w_im)
+        y_re, y_im = model.beam_samples(np.sum(spec_re, axis=0), np.sum(spec_im, axis=0))
+        if np.array_equal(y_re, frame.y[0]) and np.array_equal(y_im, frame.y[1]):
+            raise RuntimeError(f"{spec.name}: step {number} does not change the beam")
+
+
+def reframing_situations(result):
+    """Re-framings that a case must reach on purpose, as (kind, description).
 
     A re-framing in the first 130 cycles of a frame leaves that frame's input and slot release
-    running into the new framing, and one late in the block in which an updating window's
-    gradient inverse starts trips the partition's check of the transform slots. The end of
-    the stream is a loss of lock as well.
+    running into the new framing. One late in the block in which an updating window's gradient
+    inverse starts drops that inverse and the rest of the window from the transform slots. The
+    end of the stream is a loss of lock as well.
     """
     starts = {(frame.epoch, frame.index): frame.start for frame in result.frames}
 
@@ -222,13 +334,15 @@ def reframing_hazards(result):
             continue
         cycle = r.time - starts[(r.epoch, r.frame - 1)]
         if cycle < INPUT_CYCLES:
-            found.append(f"re-framing at cycle {cycle} of frame {r.frame - 1} of epoch {r.epoch}")
+            found.append((EARLY, f"re-framing at cycle {cycle} of frame {r.frame - 1} "
+                                 f"of epoch {r.epoch}"))
         elif inverse_runs(r.cancelled, r.frame - 1):
-            found.append(f"re-framing while block {r.frame - 1} of epoch {r.epoch} starts a "
-                         f"gradient inverse")
+            found.append((INVERSE_BLOCK, f"re-framing while block {r.frame - 1} of epoch "
+                                         f"{r.epoch} starts a gradient inverse"))
     last = result.frames[-1].index
     if inverse_runs([w for s in result.subarrays for w in s.windows.values()], last):
-        found.append(f"end of the stream while block {last} starts a gradient inverse")
+        found.append((INVERSE_BLOCK, f"end of the stream while block {last} starts a "
+                                     f"gradient inverse"))
     return found
 
 
@@ -249,7 +363,9 @@ def event_line(kind, block, address, data):
 
 
 def build(spec):
-    writes, marks, result, samples_i, samples_q, tuser = place(spec)
+    placement, result, samples_i, samples_q, tuser = place(spec)
+    writes = placement.writes
+    marks = placement.marks
 
     if len(result.requests) != spec.expect_requests:
         raise RuntimeError(f"{spec.name}: {len(result.requests)} delay requests, "
@@ -257,12 +373,16 @@ def build(spec):
     if len(result.lock_losses) != spec.expect_lock_losses:
         raise RuntimeError(f"{spec.name}: {len(result.lock_losses)} lock losses, "
                            f"expected {spec.expect_lock_losses}")
-    hazards = reframing_hazards(result)
-    if hazards:
-        raise RuntimeError(f"{spec.name}: " + "; ".join(hazards))
-    if len(result.reads) != len(spec.reads):
-        raise RuntimeError(f"{spec.name}: {len(spec.reads) - len(result.reads)} reads follow "
+    reached = {kind for kind, _ in reframing_situations(result)}
+    if not reached >= set(spec.reframing_cover):
+        raise RuntimeError(f"{spec.name}: the case does not reach the re-framings "
+                           f"{sorted(set(spec.reframing_cover) - reached)}")
+    expected_reads = len(placement.reads) + len(placement.resets)
+    if len(result.reads) != expected_reads:
+        raise RuntimeError(f"{spec.name}: {expected_reads - len(result.reads)} reads follow "
                            f"a beam block that the case does not reach")
+    if spec.step_actions:
+        check_frozen_steps(spec, placement, result)
     overflows = [k for _, k, _ in result.overflows]
     if overflows != spec.expect_overflows:
         raise RuntimeError(f"{spec.name}: overflows on subarrays {overflows}, "
@@ -278,10 +398,12 @@ def build(spec):
 
     # Events in the order the testbench takes them
     events = []
+    for block in placement.resets:
+        events.append((block, -1, event_line(KIND_CONTROL_RESET, block, 0, 0)))
     for block, address, data in writes:
         events.append((block, 0, event_line(KIND_WRITE, block, address, data)))
-    for request in result.requests:
-        block = next(beat for k, beat, _ in marks if k == request.subarray) // model.BLOCK
+    for request, (_, beat, _) in zip(result.requests, marks):
+        block = beat // model.BLOCK
         if deadline_block(request) > block:
             raise RuntimeError(f"{spec.name}: request for subarray {request.subarray} "
                                f"comes too late for its mark")
@@ -311,10 +433,12 @@ def build(spec):
                       for beat in range(len(samples_i))],
         "beam.hex": [f"{line:09X}" for line in result.beam_lines()],
         "events.hex": [line for _, _, line in events],
-    }, result, writes, marks
+    }, result, placement
 
 
-def summary(spec, result, writes, marks):
+def summary(spec, result, placement):
+    writes = placement.writes
+    marks = placement.marks
     cost = [model.cma_cost(frame.y[0], frame.y[1], frame.modulus) for frame in result.frames]
     quarter = max(1, len(cost) // 4)
     updates = sum(1 for window in result.windows if window.updates)
@@ -326,6 +450,8 @@ def summary(spec, result, writes, marks):
     for block, address, data in writes:
         if block != BEFORE_TRAFFIC:
             lines.append(f"  write 0x{address:02X} = 0x{data:X} after beam block {block}")
+    for block in placement.resets:
+        lines.append(f"  control reset after beam block {block}")
     for request, (k, beat, samples) in zip(result.requests, marks):
         lines.append(f"  request subarray {request.subarray} d = {request.samples} from "
                      f"window {request.window}, mark at beat {beat}")
@@ -335,6 +461,8 @@ def summary(spec, result, writes, marks):
             cause += f" by an overflow of subarray {r.overflow[0]} at beat {r.overflow[1]}"
         lines.append(f"  {cause} at frame {r.frame} of epoch {r.epoch}, sync beat "
                      f"{r.sync_beat}, {r.missed} blocks missed")
+    for _, description in reframing_situations(result):
+        lines.append(f"  {description}")
     return "\n".join(lines)
 
 
@@ -352,13 +480,13 @@ def main():
     for spec in CASES:
         if args.only and spec.name not in args.only:
             continue
-        files, result, writes, marks = build(spec)
+        files, result, placement = build(spec)
         directory = os.path.join(args.out, spec.name)
         os.makedirs(directory, exist_ok=True)
         for name, lines in files.items():
             with open(os.path.join(directory, name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
-        print(summary(spec, result, writes, marks))
+        print(summary(spec, result, placement))
     return 0
 
 
