@@ -91,27 +91,27 @@ module top_cma (
     difference <= $signed({2'b00, modulus_value}) - $signed({2'b00, power_rounded[30:15]});
   end
 
-  // Error products
+  // Error products, with the Booth digits taken from the narrower sample
   logic signed [33:0] product_re;
   logic signed [33:0] product_im;
 
   top_cma_product #(
-    .A_WIDTH(16),
-    .B_WIDTH(18)
+    .A_WIDTH(18),
+    .B_WIDTH(16)
   ) u_error_re (
     .clk(clk),
-    .a(y_delay[3][15:0]),
-    .b(difference),
+    .a(difference),
+    .b(y_delay[3][15:0]),
     .product(product_re)
   );
 
   top_cma_product #(
-    .A_WIDTH(16),
-    .B_WIDTH(18)
+    .A_WIDTH(18),
+    .B_WIDTH(16)
   ) u_error_im (
     .clk(clk),
-    .a(y_delay[3][31:16]),
-    .b(difference),
+    .a(difference),
+    .b(y_delay[3][31:16]),
     .product(product_im)
   );
 

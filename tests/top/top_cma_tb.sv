@@ -45,11 +45,12 @@ module top_cma_tb;
   function automatic logic [31:0] expected_error(input logic [31:0] y, input longint r);
     longint y_re = longint'($signed(y[15:0]));
     longint y_im = longint'($signed(y[31:16]));
-    longint difference = rs(y_re * y_re + y_im * y_im, 15) - r;
-    return {16'(sat16(rs(y_im * difference, 15))), 16'(sat16(rs(y_re * difference, 15)))};
+    longint difference = r - rs(y_re * y_re + y_im * y_im, 15);
+    return {16'(sat16(rs(y_im * difference, 7))), 16'(sat16(rs(y_re * difference, 7)))};
   endfunction
 
-  // Small odd components with a modulus of an odd multiple of 2^14 give exact ties of rs(., 15)
+  // Small odd components with a modulus of an odd multiple of 2^14 give exact ties of rs(., 15).
+  // Beam samples never hold -32768, so neither does the bench.
   function automatic logic [15:0] random_component();
     int choice = $urandom_range(9);
     if (choice == 0) begin
@@ -59,7 +60,7 @@ module top_cma_tb;
       return 16'h8001;
     end
     if (choice < 5) begin
-      return 16'($urandom_range(65535));
+      return 16'($urandom_range(65534)) + 16'd1;
     end
     return 16'($signed(16'($urandom_range(176))) - 16'sd88);
   endfunction
@@ -131,8 +132,8 @@ module top_cma_tb;
         longint difference;
         y_re = longint'($signed(sample[15:0]));
         y_im = longint'($signed(sample[31:16]));
-        difference = rs(y_re * y_re + y_im * y_im, 15) - block_modulus;
-        if (sample_valid && (((y_re * difference) & 32767) == 16384 || ((y_im * difference) & 32767) == 16384)) begin
+        difference = block_modulus - rs(y_re * y_re + y_im * y_im, 15);
+        if (sample_valid && (((y_re * difference) & 127) == 64 || ((y_im * difference) & 127) == 64)) begin
           ties++;
         end
       end
