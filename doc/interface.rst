@@ -144,11 +144,13 @@ reset            effect
 ================ ===================================================================================
 core alone       Clears the data path and every core-domain state: lock, windows, pending steps,
                  status and counters. ``s_axis_*_tready``, ``m_axis_beam_tvalid`` and ``dly_valid``
-                 are low from the second ``core_clk`` edge after the pin falls until 4 cycles after
-                 the synchronized reset ends. AXI4-Lite stalls (no ready) over the same time,
-                 starting at most one ``ctl_clk`` cycle later because its ready is registered. A
-                 command taken in that cycle is held and acts once after the reset.
-                 Configuration is kept. No window updates until a weight load completes.
+                 are low from the third ``core_clk`` edge after the pin falls until 4 cycles after
+                 the synchronized reset ends. The logic behind them takes the reset two edges
+                 after they fall. AXI4-Lite stalls (no ready) from the second ``core_clk`` edge
+                 after the pin falls until the same release, starting at most one ``ctl_clk``
+                 cycle later because its ready is registered. A command taken in that cycle is
+                 held and acts once after the reset. Configuration is kept. No window updates
+                 until a weight load completes.
 control alone    Returns the registers to their reset values and stalls AXI4-Lite from the second
                  ``ctl_clk`` edge after the pin falls until 2 ``ctl_clk`` cycles after the
                  synchronized reset ends. The core then sees the default configuration with

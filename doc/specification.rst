@@ -334,5 +334,9 @@ control commands are edge-detected in the core domain so that each acts once.
 
 Every flop has a synchronous reset. Each raw reset passes a two-flop synchronizer in its
 own domain, and the top passes the synchronized core reset to the four partitions through
-two register stages, so that all leave reset on the same cycle. The minimum lengths and the
-behaviour of each reset alone are in the interface specification.
+two register stages, so that all leave reset on the same cycle. Each sample port and the
+delay port have their own enable register beside the port, loaded from the synchronized
+reset, and the beam port's valid register is cleared from the same signal. The ports
+therefore close one cycle after the synchronized reset falls and two cycles before the reset
+reaches the logic behind them. The minimum lengths and the behaviour of each reset
+alone are in the interface specification.

@@ -104,18 +104,41 @@ module dbf_top (
     partition_reset_n[3] <= reset_stage_n;
   end
 
-  // Port enable
-  // The stream, beam and delay handshakes close from the second edge after core_rst_n falls,
-  // which is before the reset reaches any register behind them, and open 4 cycles after the
-  // synchronized reset ends.
-  logic [3:0] release_delay;
-  logic port_enable;
+  // Port enables
+  // Each port group has an enable register of its own, placed at its port, so that the reset
+  // distribution reaches no port or partition stream input through logic. The enables fall on
+  // the third edge after core_rst_n falls, and the registers behind the ports take the reset
+  // two edges later. They rise 4 cycles after the synchronized reset ends.
+  logic [2:0] release_delay;
+  logic port_open;
+  logic [3:0] stream_enable;
+  logic request_enable;
 
   always_ff @(posedge core_clk) begin
-    release_delay <= {release_delay[2:0], core_sync_n};
+    release_delay <= {release_delay[1:0], core_sync_n};
   end
 
-  assign port_enable = core_sync_n && release_delay[3];
+  assign port_open = core_sync_n && release_delay[2];
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    stream_enable[0] <= port_open;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    stream_enable[1] <= port_open;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    stream_enable[2] <= port_open;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    stream_enable[3] <= port_open;
+  end
+
+  always_ff @(posedge core_clk) begin
+    request_enable <= port_open;
+  end
 
   // Configuration
   logic cfg_adapt;
@@ -218,7 +241,7 @@ module dbf_top (
     .scan_in(scan_in[1:0]),
     .scan_out(scan_out[1:0]),
     .s_axis_tdata(s_axis_sa0_tdata),
-    .s_axis_tvalid(s_axis_sa0_tvalid && port_enable),
+    .s_axis_tvalid(s_axis_sa0_tvalid && stream_enable[0]),
     .s_axis_tuser(s_axis_sa0_tuser),
     .s_axis_tready(sa_tready[0]),
     .frm_ready(frm_ready[0]),
@@ -249,7 +272,7 @@ module dbf_top (
     .scan_in(scan_in[3:2]),
     .scan_out(scan_out[3:2]),
     .s_axis_tdata(s_axis_sa1_tdata),
-    .s_axis_tvalid(s_axis_sa1_tvalid && port_enable),
+    .s_axis_tvalid(s_axis_sa1_tvalid && stream_enable[1]),
     .s_axis_tuser(s_axis_sa1_tuser),
     .s_axis_tready(sa_tready[1]),
     .frm_ready(frm_ready[1]),
@@ -280,7 +303,7 @@ module dbf_top (
     .scan_in(scan_in[5:4]),
     .scan_out(scan_out[5:4]),
     .s_axis_tdata(s_axis_sa2_tdata),
-    .s_axis_tvalid(s_axis_sa2_tvalid && port_enable),
+    .s_axis_tvalid(s_axis_sa2_tvalid && stream_enable[2]),
     .s_axis_tuser(s_axis_sa2_tuser),
     .s_axis_tready(sa_tready[2]),
     .frm_ready(frm_ready[2]),
@@ -311,7 +334,7 @@ module dbf_top (
     .scan_in(scan_in[7:6]),
     .scan_out(scan_out[7:6]),
     .s_axis_tdata(s_axis_sa3_tdata),
-    .s_axis_tvalid(s_axis_sa3_tvalid && port_enable),
+    .s_axis_tvalid(s_axis_sa3_tvalid && stream_enable[3]),
     .s_axis_tuser(s_axis_sa3_tuser),
     .s_axis_tready(sa_tready[3]),
     .frm_ready(frm_ready[3]),
@@ -335,10 +358,10 @@ module dbf_top (
     .stat_overflow(stat_overflow[3])
   );
 
-  assign s_axis_sa0_tready = sa_tready[0] && port_enable;
-  assign s_axis_sa1_tready = sa_tready[1] && port_enable;
-  assign s_axis_sa2_tready = sa_tready[2] && port_enable;
-  assign s_axis_sa3_tready = sa_tready[3] && port_enable;
+  assign s_axis_sa0_tready = sa_tready[0] && stream_enable[0];
+  assign s_axis_sa1_tready = sa_tready[1] && stream_enable[1];
+  assign s_axis_sa2_tready = sa_tready[2] && stream_enable[2];
+  assign s_axis_sa3_tready = sa_tready[3] && stream_enable[3];
 
   // Top scan chains are stitched at scan insertion
   assign scan_out[10:8] = 3'd0;
@@ -432,7 +455,6 @@ module dbf_top (
   // Reorder buffer B and the beam
   logic [31:0] cma_sample;
   logic cma_valid;
-  logic beam_tvalid;
 
   top_beam u_beam (
     .clk(core_clk),
@@ -450,13 +472,12 @@ module dbf_top (
     .cma_sample(cma_sample),
     .cma_valid(cma_valid),
     .beam_tdata(m_axis_beam_tdata),
-    .beam_tvalid(beam_tvalid),
+    .beam_tvalid(m_axis_beam_tvalid),
     .beam_tlast(m_axis_beam_tlast),
-    .beam_tready(m_axis_beam_tready && port_enable),
+    .beam_tready(m_axis_beam_tready),
+    .port_open(port_open),
     .ev_beam_dropped(ev_beam_dropped)
   );
-
-  assign m_axis_beam_tvalid = beam_tvalid && port_enable;
 
   // Constant-modulus error
   top_cma u_cma (
@@ -510,7 +531,7 @@ module dbf_top (
     .dly_valid(delay_valid),
     .dly_index(dly_index),
     .dly_samples(dly_samples),
-    .dly_ready(dly_ready && port_enable),
+    .dly_ready(dly_ready && request_enable),
     .ramp_valid_0(ramp_valid[0]),
     .ramp_valid_1(ramp_valid[1]),
     .ramp_valid_2(ramp_valid[2]),
@@ -520,6 +541,6 @@ module dbf_top (
     .ev_delay_step(ev_delay_step)
   );
 
-  assign dly_valid = delay_valid && port_enable;
+  assign dly_valid = delay_valid && request_enable;
 
 endmodule

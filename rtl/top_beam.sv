@@ -27,6 +27,7 @@ module top_beam (
   output logic beam_tvalid,
   output logic beam_tlast,
   input  logic beam_tready,
+  input  logic port_open,
 
   output logic ev_beam_dropped
 );
@@ -211,22 +212,49 @@ module top_beam (
   end
 
   // Port
+  // A beat that the queue releases while the port is stalled waits in the skid register, so
+  // that tready steers only the port and skid registers and never the queue or the reads.
+  // The skid register only ever holds a beat of the head block: the head changes when its last
+  // beat reaches the port, and at its deadline, which drops the waiting beat.
   logic port_free;
+  logic skid_valid;
+  logic skid_last;
+  logic [31:0] skid_data;
   logic terminator_due;
   logic send_terminator;
+  logic shown;
 
   assign port_free = !beam_tvalid || beam_tready;
   assign send_terminator = terminator_due || (expire && presented);
-  assign pop = port_free && queue_count != 3'd0 && !send_terminator && !expire;
-  assign finish = pop && queue[queue_head][32];
+  assign pop = !skid_valid && queue_count != 3'd0 && !send_terminator && !expire;
+  assign shown = port_free && !send_terminator && !expire && (skid_valid || pop);
+  assign finish = shown && (skid_valid ? skid_last : queue[queue_head][32]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (expire || port_free) begin
+      skid_valid <= 1'b0;
+    end else if (pop) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_free && pop) begin
+      skid_last <= queue[queue_head][32];
+      skid_data <= queue[queue_head][31:0];
+    end
+  end
+
+  // port_open falls two cycles ahead of rst_n, so no beat is offered while this unit resets
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_open) begin
       beam_tvalid <= 1'b0;
       beam_tlast <= 1'b0;
       terminator_due <= 1'b0;
     end else if (port_free) begin
-      beam_tvalid <= send_terminator || pop;
+      beam_tvalid <= send_terminator || shown;
       beam_tlast <= send_terminator || finish;
       terminator_due <= 1'b0;
     end else if (expire && presented) begin
@@ -235,10 +263,14 @@ module top_beam (
   end
 
   always_ff @(posedge clk) begin
-    if (port_free && send_terminator) begin
-      beam_tdata <= TERMINATOR;
-    end else if (pop) begin
-      beam_tdata <= queue[queue_head][31:0];
+    if (port_free) begin
+      if (send_terminator) begin
+        beam_tdata <= TERMINATOR;
+      end else if (skid_valid) begin
+        beam_tdata <= skid_data;
+      end else if (pop) begin
+        beam_tdata <= queue[queue_head][31:0];
+      end
     end
   end
 
@@ -262,7 +294,7 @@ module top_beam (
         if (beam_issue) begin
           read_index <= read_index + 7'd1;
         end
-        if (pop) begin
+        if (shown) begin
           presented <= 1'b1;
         end
       end

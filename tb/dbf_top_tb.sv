@@ -33,6 +33,7 @@ module dbf_top_tb;
   int ctl_fall = 0;
   int ctl_rise = -1;
   logic core_quiet = 1'b0;
+  logic port_quiet = 1'b0;
   logic axi_quiet = 1'b0;
   logic checks_on = 1'b0;
 
@@ -40,10 +41,15 @@ module dbf_top_tb;
     return (n % 2 == 0) ? n + 2 : n + 1;
   endfunction
 
-  // A pin changes on the falling edge within cycle F, so edge F+1 is the first after it. The
-  // ports are idle as launched from edge F+2 until 4 cycles after the synchronizer releases.
+  // A pin changes on the falling edge within cycle F, so edge F+1 is the first after it.
+  // AXI4-Lite is idle as launched from edge F+2, and the stream, beam and delay ports from edge
+  // F+3, both until 4 cycles after the synchronizer releases.
   function automatic logic core_quiet_at(int n);
     return core_fall >= 0 && n >= core_fall + 3 && (core_rise < core_fall || n <= core_rise + 6);
+  endfunction
+
+  function automatic logic port_quiet_at(int n);
+    return core_quiet_at(n) && n >= core_fall + 4;
   endfunction
 
   // Same on ctl_clk edges, which are the even core edges, with 2 ctl cycles after release
@@ -59,6 +65,7 @@ module dbf_top_tb;
       #(period_ns / 2.0);
       cycle = cycle + 1;
       core_quiet = core_quiet_at(cycle);
+      port_quiet = port_quiet_at(cycle);
       axi_quiet = core_quiet || ctl_quiet_at(cycle);
       ctl_clk = (cycle % 2 == 0);
       core_clk = 1'b1;
@@ -201,7 +208,7 @@ module dbf_top_tb;
     .clk             (core_clk),
     .cycle           (cycle),
     .enable          (beam_enable),
-    .quiet           (core_quiet),
+    .quiet           (port_quiet),
     .epoch           (beam_epoch),
     .compare_blocks  (compare_blocks),
     .steady_from     (steady_from),
@@ -348,7 +355,7 @@ module dbf_top_tb;
   // Port rules that hold in every run
   always @(posedge core_clk) begin
     if (checks_on) begin
-      if (core_quiet) begin
+      if (port_quiet) begin
         for (int k = 0; k < 4; k++) begin
           if (s_tready[k]) begin
             fail($sformatf("cycle %0d: s_axis_sa%0d_tready is high during the core reset", cycle, k));
@@ -494,7 +501,7 @@ module dbf_top_tb;
 
   // Delay port: check each request against the case, hold dly_ready low, then accept
   always @(posedge core_clk) begin
-    if (core_quiet) begin
+    if (port_quiet) begin
       delay_open = 1'b0;
       dly_ready <= 1'b0;
     end else if (checks_on) begin

@@ -378,7 +378,7 @@ module dbf_top_tb;
     if (core_fall_edge < 0) begin
       return 1'b0;
     end
-    if (cycle < core_fall_edge + 2) begin
+    if (cycle < core_fall_edge + 3) begin
       return 1'b0;
     end
     return core_release_edge < core_fall_edge || cycle < core_release_edge + 4;

@@ -46,6 +46,7 @@ module top_beam_tb;
     .beam_tvalid(beam_tvalid),
     .beam_tlast(beam_tlast),
     .beam_tready(beam_tready),
+    .port_open(rst_n),
     .ev_beam_dropped(ev_beam_dropped)
   );
 
