@@ -288,9 +288,9 @@ module dbf_top_tb;
     for (int n = 0; n < 64; n++) begin
       longint y_re = longint'($signed(beam_expected[f][n][15:0]));
       longint y_im = longint'($signed(beam_expected[f][n][31:16]));
-      longint difference = rs(y_re * y_re + y_im * y_im, 15) - modulus;
-      in_re[64 + n] = sat16(rs(y_re * difference, 15)) * 16384;
-      in_im[64 + n] = sat16(rs(y_im * difference, 15)) * 16384;
+      longint difference = modulus - rs(y_re * y_re + y_im * y_im, 15);
+      in_re[64 + n] = sat16(rs(y_re * difference, 7)) * 16384;
+      in_im[64 + n] = sat16(rs(y_im * difference, 7)) * 16384;
     end
     transform(in_re, in_im, 1'b0, out_re, out_im);
     for (int p = 0; p < 128; p++) begin
