@@ -136,7 +136,7 @@ module dbf_top (
     stream_enable[3] <= port_open;
   end
 
-  always_ff @(posedge core_clk) begin
+  (* keep *) always_ff @(posedge core_clk) begin
     request_enable <= port_open;
   end
 
