@@ -11,7 +11,8 @@ trial-synthesis (partition)   synthesis      not run  not run    not run not run
 trial-synthesis (top)         synthesis      not run  not run    not run not run   not   43,343 cells
 trial-placement (partition)   placement      -320     -41.4      not run not run   not   10,021 um2
 trial-placement (top)         placement      -382     -9.05      not run not run   not   47,990 cells
+top-rtl-timing (top)          placement      -64      -2.12      not run not run   not   45,142 cells
 ============================= ============== ======== ========== ======= ========= ===== ============
 
-Records: ``trial-synthesis.rst``, ``trial-placement.rst``. The bench and mutant figures are
+Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``top-rtl-timing.rst``. The bench and mutant figures are
 in the README; they come from ``signoff run`` with ``--only lock,design,bench,mutants``.

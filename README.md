@@ -23,13 +23,14 @@ model, constraints, and both levels placed. Open items are listed in `signoff/pe
 | loop convergence at MU_SHIFT 8 | converges | CMA cost 14 dB down by block 480 | `python3 model/convergence.py` |
 | partition cells | about 22,000 (66,000 at most synthesized) | 68,497 at the first synthesis | runs/trial-synthesis.rst |
 | top cells (own logic) | about 18,000 (54,000 at most) | 43,343 | runs/trial-synthesis.rst |
-| placed setup WNS at SS | no worse than -45 ps | partition -320 ps, top -382 ps | runs/trial-placement.rst |
+| placed setup WNS at SS | no worse than -45 ps | partition -320 ps, top -64 ps | runs/trial-placement.rst, runs/top-rtl-timing.rst |
 | SLVT share | at most 28% | partition 21.6% at placement | runs/trial-placement.rst |
 | early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci-early` |
 
-The cell counts and timing come from the first synthesis and placement, before the
-transform was reworked (28% fewer cells and its register paths met in a stand-alone run);
-they are the next things to measure again.
+The cell counts and the partition's timing come from the first synthesis and placement,
+before the transform was reworked (28% fewer cells and its register paths met in a
+stand-alone run); they are the next things to measure again. The top's timing comes from a
+later placement with the reworked transform.
 
 ## Layout of the repository
 
