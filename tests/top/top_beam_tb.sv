@@ -103,6 +103,8 @@ module top_beam_tb;
   int dropped_events = 0;
   int cma_checked = 0;
   int cut_at_deadline = 0;
+  int dropped_behind_last = 0;
+  longint hold_until = 0;
 
   function automatic bit frame_at(input int age, output int index);
     for (int f = frame_count - 1; f >= 0 && f >= frame_count - 5; f--) begin
@@ -198,10 +200,16 @@ module top_beam_tb;
         if (beat < 0) begin
           while (head < frame_count && since > frame_zero[head] + DEADLINE_AGE) begin
             skipped_blocks++;
+            dropped_behind_last += int'(mode == 7);
             head++;
           end
         end
         beat++;
+        // Hold the last beat of the block on the port past the next block's deadline, while
+        // that block's first beat waits behind it
+        if (mode == 7 && beat == 62) begin
+          hold_until = cycle + 600;
+        end
         if (head >= frame_count || since > frame_zero[head] + DEADLINE_AGE || since < frame_zero[head] + FIRST_BEAT_AGE + beat) begin
           fail($sformatf("block %0d beat %0d shown at an impossible age", head, beat));
         end else if (beam_tdata !== expected[head][beat] || beam_tlast !== (beat == 63)) begin
@@ -237,6 +245,7 @@ module top_beam_tb;
       3: beam_tready <= ((cycle + 1 - frame_zero[frame_count - 1]) % 256) inside {[138:141]} || $urandom_range(99) < 2;
       4: beam_tready <= 1'b0;
       6: beam_tready <= ((cycle + 1 - frame_zero[frame_count - 1]) % 256) == 139;
+      7: beam_tready <= cycle + 1 >= hold_until;
       default: beam_tready <= $urandom_range(9) < 6;
     endcase
   end
@@ -262,6 +271,8 @@ module top_beam_tb;
     repeat (256 * 8) @(posedge clk);
     mode = 6;
     repeat (256 * 30) @(posedge clk);
+    mode = 7;
+    repeat (256 * 20) @(posedge clk);
     mode = 2;
     repeat (256 * 30) @(posedge clk);
     mode = 0;
@@ -269,11 +280,11 @@ module top_beam_tb;
     if (dropped_events != cut_blocks + skipped_blocks) begin
       fail($sformatf("%0d drop events for %0d cut and %0d skipped blocks", dropped_events, cut_blocks, skipped_blocks));
     end
-    if (cut_blocks < 20 || skipped_blocks < 5 || cut_at_deadline < 3 || full_blocks < 40 || cma_checked < 64 * 100) begin
+    if (cut_blocks < 20 || skipped_blocks < 5 || cut_at_deadline < 3 || dropped_behind_last < 3 || full_blocks < 40 || cma_checked < 64 * 100) begin
       fail("a case was not reached");
     end
-    $display("%0d frames, %0d full, %0d cut (%0d right at the deadline), %0d dropped whole, %0d CMA samples, %0d errors", frame_count,
-             full_blocks, cut_blocks, cut_at_deadline, skipped_blocks, cma_checked, errors);
+    $display("%0d frames, %0d full, %0d cut (%0d right at the deadline), %0d dropped whole (%0d behind a held last beat), %0d CMA samples, %0d errors",
+             frame_count, full_blocks, cut_blocks, cut_at_deadline, skipped_blocks, dropped_behind_last, cma_checked, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
