@@ -108,6 +108,7 @@ ci-units:
 	bash tests/xform/run.sh
 	bash tests/control/run.sh
 	bash tests/subarray/run.sh
+	bash tests/top/run.sh
 
 ci-rtl:
 	signoff run signoff/dbf_subarray.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-subarray
