@@ -1,0 +1,56 @@
+# Area of the hold buffers against the standard-cell area of a level
+
+source [file join [file dirname [info script]] load.tcl]
+load_database
+
+set limit 8.0
+set level [[ord::get_db_block] getName]
+
+# Hold buffers
+# repair_timing names each hold buffer hold<N>, under the instance path of the
+# load it serves, and logs the count as RSZ-0032.
+set cell_area 0.0
+set hold_area 0.0
+set holds 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_standard_cell $inst]} {
+    continue
+  }
+  set area [master_area [$inst getMaster]]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr holds
+  }
+}
+if {$cell_area == 0.0} {
+  error "$level has no standard cells"
+}
+
+# The flow's own count
+set logs [glob -nocomplain [file join [need_env LOG_DIR] *.log]]
+if {![llength $logs]} {
+  error "no flow logs in $::env(LOG_DIR)"
+}
+set inserted 0
+foreach log $logs {
+  set stream [open $log]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {RSZ-0032\] Inserted (\d+) hold buffers} $line -> count]} {
+      incr inserted $count
+    }
+  }
+  close $stream
+}
+if {$inserted > 0 && $holds == 0} {
+  error "the flow logs $inserted hold buffers, but no instance is named hold<N>"
+}
+
+set share [expr {100.0 * $hold_area / $cell_area}]
+puts [format "hold buffers %s: %.2f%% of %.0f um2 of standard cells (%d buffers, %.1f um2; %d inserted by the logged repairs), limit %.0f%%" \
+  $level $share $cell_area $holds $hold_area $inserted $limit]
+if {$share >= $limit} {
+  puts "hold buffers $level: FAIL"
+  exit 1
+}
+puts "hold buffers $level: pass"

@@ -1,0 +1,100 @@
+# Loading shared by our own sign-off scripts, which run through the flow's run target
+
+proc need_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    error "$path not found"
+  }
+  return $path
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Standard cells are the row cells with signal pins. Fill, taps and decaps are
+# physical only and do not count.
+proc is_standard_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match CORE* [$master getType]]} {
+    return 0
+  }
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc load_database {} {
+  read_db [need_file [need_env SIGNOFF_ODB]]
+  if {[ord::get_db_block] eq "NULL"} {
+    error "$::env(SIGNOFF_ODB) holds no block"
+  }
+}
+
+# One corner, one mode, with the clock tree built and the corner's parasitics
+# The make target gives CORNERS the one corner, so that the flow's Liberty
+# script reads that corner alone: with several loaded, latencies mix.
+proc load_timing {} {
+  set corner [need_env SIGNOFF_CORNER]
+  if {[need_env CORNERS] ne $corner} {
+    error "CORNERS is '$::env(CORNERS)', not the single corner $corner"
+  }
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  load_database
+
+  # The flow's SDC leaves scan_en free only while SCAN_EN_FREE is set.
+  unset -nocomplain ::env(SCAN_EN_FREE)
+  set ::clock_tree_built 1
+  read_sdc [need_file [need_env SIGNOFF_SDC]]
+  set_propagated_clock [all_clocks]
+
+  read_spef [need_file [need_env SIGNOFF_SPEF]]
+  check_annotation
+}
+
+# Every driver with a load must have parasitics. The tree builder's dummy loads
+# and unconnected ports drive nothing and are left out.
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> count names]} {
+    error "cannot read the parasitic annotation report:\n$annotation"
+  }
+  set block [ord::get_db_block]
+  set missing {}
+  foreach name [split [string trim $names] "\n"] {
+    set name [string trim $name]
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+      set term [$block findITerm $name]
+    }
+    if {$term eq "NULL"} {
+      error "unannotated driver $name is not in the database"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] loaded drivers have no parasitics in $::env(SIGNOFF_SPEF), such as [lrange $missing 0 4]"
+  }
+}
