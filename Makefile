@@ -115,3 +115,143 @@ picture-subarray:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(SUBARRAY_RESULTS)/3_place.odb PICTURE_WIDTH=480 \
 	  PICTURE_PNG=$(CURDIR)/runs/pictures/dbf_subarray_place.png \
 	  openroad -no_splash -gui -exit $(CURDIR)/flow/save_picture.tcl
+
+# Sign-off
+# Both levels to GDS, the signoff command on each, then our own checks of the
+# targets that it does not measure. Every check runs even when an earlier one
+# fails, and the target fails at the end if any did. The partition's targets
+# to GDS and to its views belong to its own section.
+SUBARRAY_GDS_TARGET ?= final-subarray
+SUBARRAY_VIEWS_TARGET ?= views-subarray
+SIGNOFF_OUT = $(CURDIR)/build/signoff
+SIGNOFF_CORNERS = slow fast
+SIGNOFF_MODES = func shift
+SUBARRAY_FINAL = $(SUBARRAY_RESULTS)/6_final.odb
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+OWN_CHECKS = check-xstate check-clock-slew check-clock-skew check-slvt check-hold-buffers \
+	check-utilization check-channels check-ir check-flat-timing
+
+.PHONY: signoff gds-top signoff-subarray signoff-top $(OWN_CHECKS) check-bad-inputs
+
+signoff:
+	$(MAKE) --no-print-directory $(SUBARRAY_GDS_TARGET)
+	$(MAKE) --no-print-directory $(SUBARRAY_VIEWS_TARGET)
+	$(MAKE) --no-print-directory gds-top
+	@failed=""; \
+	for check in signoff-subarray signoff-top $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: all checks passed"
+
+gds-top:
+	$(ORFS_TOP) finish
+
+signoff-subarray:
+	signoff run signoff/dbf_subarray.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dbf_subarray
+
+signoff-top:
+	signoff run signoff/dbf_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dbf_top
+
+# Timing scripts read signoff's export of each level with the parasitics that
+# it extracted, one corner and mode a session. signoff names its corners SS and
+# FF after the kit.
+SPEF_slow = SS
+SPEF_fast = FF
+timing_script = $(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/signoff/$(3).tcl RUN_LOG_NAME_STEM=$(3)_$(4)_$(5) \
+	CORNERS=$(4) SIGNOFF_CORNER=$(4) SIGNOFF_MODE=$(5) \
+	SIGNOFF_ODB=$(SIGNOFF_OUT)/$(2)/layout/final.odb SIGNOFF_SPEF=$(SIGNOFF_OUT)/$(2)/parasitics/$(SPEF_$(4)).spef \
+	SIGNOFF_SDC=$(CURDIR)/flow/constraints/$(2)_$(5).sdc
+every_level_corner_mode = $(foreach corner,$(SIGNOFF_CORNERS),$(foreach mode,$(SIGNOFF_MODES), \
+	$(call timing_script,SUBARRAY,dbf_subarray,$(1),$(corner),$(mode)) || failed=1; \
+	$(call timing_script,TOP,dbf_top,$(1),$(corner),$(mode)) || failed=1;))
+
+check-xstate:
+	bash tests/xstate/run.sh
+
+check-clock-slew:
+	@failed=0; $(call every_level_corner_mode,clock_slew) exit $$failed
+
+check-clock-skew:
+	@failed=0; $(call every_level_corner_mode,clock_skew) exit $$failed
+
+check-slvt:
+	@failed=0; \
+	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share SIGNOFF_ODB=$(SUBARRAY_FINAL) || failed=1; \
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/signoff/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share SIGNOFF_ODB=$(TOP_FINAL) || failed=1; \
+	exit $$failed
+
+check-hold-buffers:
+	@failed=0; \
+	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/hold_area.tcl RUN_LOG_NAME_STEM=hold_area SIGNOFF_ODB=$(SUBARRAY_FINAL) || failed=1; \
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/signoff/hold_area.tcl RUN_LOG_NAME_STEM=hold_area SIGNOFF_ODB=$(TOP_FINAL) || failed=1; \
+	exit $$failed
+
+check-utilization:
+	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/utilization.tcl RUN_LOG_NAME_STEM=utilization SIGNOFF_ODB=$(SUBARRAY_FINAL)
+
+check-channels:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/signoff/channels.tcl RUN_LOG_NAME_STEM=channels SIGNOFF_ODB=$(TOP_FINAL)
+
+check-ir:
+	python3 flow/signoff/ir_sum.py $(SIGNOFF_OUT)/dbf_subarray/report.json $(SIGNOFF_OUT)/dbf_top/report.json
+
+# Flat timing in sta takes the Liberty of the partition's configuration, which
+# has every threshold and all the memories of both levels. The slow corner is
+# judged for setup and hold, the fast one for hold.
+FLAT_LIBS_slow = $(shell $(ORFS_SUBARRAY) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+FLAT_LIBS_fast = $(shell $(ORFS_SUBARRAY) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+flat_timing = SIGNOFF_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
+	TOP_NETLIST=$(SIGNOFF_OUT)/dbf_top/layout/final.v PARTITION_NETLIST=$(SIGNOFF_OUT)/dbf_subarray/layout/final.v \
+	TOP_SPEF=$(SIGNOFF_OUT)/dbf_top/parasitics/$(SPEF_$(1)).spef \
+	PARTITION_SPEF=$(SIGNOFF_OUT)/dbf_subarray/parasitics/$(SPEF_$(1)).spef \
+	SIGNOFF_SDC=$(CURDIR)/flow/constraints/dbf_top_$(2).sdc \
+	sta -threads $(NUM_CORES) -exit $(CURDIR)/flow/signoff/flat_timing.tcl > $(SIGNOFF_OUT)/flat_timing_$(2)_$(1).log 2>&1; \
+	status=$$?; grep "^flat timing\|^Error" $(SIGNOFF_OUT)/flat_timing_$(2)_$(1).log; [ $$status -eq 0 ]
+
+check-flat-timing:
+	@mkdir -p $(SIGNOFF_OUT); failed=0; \
+	$(foreach corner,$(SIGNOFF_CORNERS),$(foreach mode,$(SIGNOFF_MODES),($(call flat_timing,$(corner),$(mode))) || failed=1;)) \
+	exit $$failed
+
+# Each own check must fail on a bad input. These runs give every script an
+# input that it must reject and fail if one passes: no reset in the four-state
+# run, another level's parasitics, missing parasitics, a synthesized partition
+# with too much SLVT, flow logs that count hold buffers the database lacks, the
+# top's outline taken as a partition's, a partition taken as the top, IR drops
+# that add up to 2.1%, a report without the ir check, and a missing netlist.
+BAD_INPUTS = $(CURDIR)/build/bad_inputs
+BAD_SUBARRAY_ODB ?= $(SUBARRAY_FINAL)
+BAD_TOP_ODB ?= $(TOP_FINAL)
+BAD_SLVT_ODB ?= $(SUBARRAY_RESULTS)/1_synth.odb
+expect_failure = if $(2) > $(BAD_INPUTS)/$(1).log 2>&1; then echo "$(1): passed a bad input"; failed=1; \
+	else echo "$(1): failed as it must: `grep -h "FAIL\|Error\|ir sum\|not found" $(BAD_INPUTS)/$(1).log | head -1`"; fi;
+
+check-bad-inputs:
+	@mkdir -p $(BAD_INPUTS)/hold_logs; failed=0; \
+	printf '[INFO RSZ-0032] Inserted 10 hold buffers.\n' > $(BAD_INPUTS)/hold_logs/4_1_cts.log; \
+	printf '{"name": "%s", "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", "text": "%s %% (at most 2)"}, {"name": "drop/VSS", "status": "pass", "text": "0.2 %% (at most 2)"}]}}}\n' \
+	  dbf_subarray 0.5 > $(BAD_INPUTS)/subarray.json; \
+	printf '{"name": "%s", "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", "text": "%s %% (at most 2)"}, {"name": "drop/VSS", "status": "pass", "text": "0.2 %% (at most 2)"}]}}}\n' \
+	  dbf_top 1.6 > $(BAD_INPUTS)/top.json; \
+	printf '{"name": "dbf_top", "checks": {}}\n' > $(BAD_INPUTS)/no_ir.json; \
+	$(call expect_failure,xstate,bash tests/xstate/run.sh +reset_cycles=0) \
+	$(call expect_failure,clock_slew,$(call timing_script,SUBARRAY,dbf_subarray,clock_slew,slow,func) \
+	  SIGNOFF_SPEF=$(SIGNOFF_OUT)/dbf_top/parasitics/SS.spef) \
+	$(call expect_failure,clock_skew,$(call timing_script,TOP,dbf_top,clock_skew,fast,func) \
+	  SIGNOFF_SPEF=$(BAD_INPUTS)/missing.spef) \
+	$(call expect_failure,slvt,$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/slvt_share.tcl \
+	  RUN_LOG_NAME_STEM=bad_slvt SIGNOFF_ODB=$(BAD_SLVT_ODB)) \
+	$(call expect_failure,hold_buffers,$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/hold_area.tcl \
+	  RUN_LOG_NAME_STEM=bad_hold SIGNOFF_ODB=$(BAD_SLVT_ODB) LOG_DIR=$(BAD_INPUTS)/hold_logs) \
+	$(call expect_failure,utilization,$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/signoff/utilization.tcl \
+	  RUN_LOG_NAME_STEM=bad_utilization SIGNOFF_ODB=$(BAD_TOP_ODB)) \
+	$(call expect_failure,channels,$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/channels.tcl \
+	  RUN_LOG_NAME_STEM=bad_channels SIGNOFF_ODB=$(BAD_SUBARRAY_ODB)) \
+	$(call expect_failure,ir_sum,python3 flow/signoff/ir_sum.py $(BAD_INPUTS)/subarray.json $(BAD_INPUTS)/top.json) \
+	$(call expect_failure,ir_report,python3 flow/signoff/ir_sum.py $(BAD_INPUTS)/subarray.json $(BAD_INPUTS)/no_ir.json) \
+	$(call expect_failure,flat_timing,SIGNOFF_CORNER=slow SIGNOFF_MODE=func FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	  TOP_NETLIST=$(SIGNOFF_OUT)/dbf_top/layout/final.v PARTITION_NETLIST=$(BAD_INPUTS)/missing.v \
+	  TOP_SPEF=$(SIGNOFF_OUT)/dbf_top/parasitics/SS.spef PARTITION_SPEF=$(SIGNOFF_OUT)/dbf_subarray/parasitics/SS.spef \
+	  SIGNOFF_SDC=$(CURDIR)/flow/constraints/dbf_top_func.sdc sta -exit $(CURDIR)/flow/signoff/flat_timing.tcl) \
+	exit $$failed

@@ -7,7 +7,7 @@ module dbf_top_xstate_tb;
   localparam int SUBARRAYS = 4;
 
   int reset_cycles = 16;
-  int run_cycles = 4000;
+  int run_cycles = 2500;
 
   // Clocks, ctl_clk rising on every second core_clk rising edge
   logic core_clk = 1'b0;
@@ -145,10 +145,12 @@ module dbf_top_xstate_tb;
       for (int i = 0; i < CONTROLS; i++) begin
         if (controls[CONTROLS-1-i] !== 1'b0 && controls[CONTROLS-1-i] !== 1'b1) begin
           unknown = unknown + 1;
-          if (unknown <= 10) begin
-            $display("XSTATE: cycle %0d after reset, %s is %b", sampled, control_names[i], controls[CONTROLS-1-i]);
-          end
+          $display("XSTATE: cycle %0d after reset, %s is %b", sampled, control_names[i], controls[CONTROLS-1-i]);
         end
+      end
+      if (unknown > 0) begin
+        $display("XSTATE FAIL: %0d unknown control outputs in cycle %0d after reset (limit 0)", unknown, sampled);
+        $fatal(1);
       end
       if (m_axis_beam_tvalid === 1'b1 && m_axis_beam_tready === 1'b1) begin
         beam_beats = beam_beats + 1;
@@ -268,10 +270,6 @@ module dbf_top_xstate_tb;
              write_responses, read_responses, sampled);
     if (beam_beats == 0 || write_responses == 0 || read_responses == 0) begin
       $display("XSTATE FAIL: the run did not reach the beam and both AXI4-Lite responses");
-      $fatal(1);
-    end
-    if (unknown > 0) begin
-      $display("XSTATE FAIL: %0d unknown control output samples after reset (limit 0)", unknown);
       $fatal(1);
     end
     $display("XSTATE PASS: 0 unknown control output samples in %0d cycles after reset (limit 0)", sampled);

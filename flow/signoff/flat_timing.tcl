@@ -1,0 +1,108 @@
+# Flat timing of the top with every partition instance, one corner and mode a session (sta)
+
+proc need_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    error "$path not found"
+  }
+  return $path
+}
+
+set corner [need_env SIGNOFF_CORNER]
+set mode [need_env SIGNOFF_MODE]
+set name "flat timing $mode $corner"
+set top_netlist [need_file [need_env TOP_NETLIST]]
+set partition_netlist [need_file [need_env PARTITION_NETLIST]]
+set top_spef [need_file [need_env TOP_SPEF]]
+set partition_spef [need_file [need_env PARTITION_SPEF]]
+set sdc [need_file [need_env SIGNOFF_SDC]]
+
+# Liberty of one corner
+# The partition's list holds every threshold and the memories that both levels
+# use. The partition's own view must not be read, or it would stand in for the
+# netlist.
+set libs [need_env FLAT_LIBS]
+foreach lib $libs {
+  if {[string match *dbf_subarray* [file tail $lib]]} {
+    error "$lib is a view of the partition, which is read as its netlist here"
+  }
+  read_liberty [need_file $lib]
+}
+
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design dbf_top
+
+# Partition instances
+set partitions [get_cells -filter "ref_name == dbf_subarray" *]
+if {![llength $partitions]} {
+  error "dbf_top links no instance of dbf_subarray"
+}
+
+# Constraints
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics of the top, then of each partition instance
+read_spef $top_spef
+foreach inst $partitions {
+  read_spef -path [get_full_name $inst] $partition_spef
+}
+
+# Every driver with a load must have parasitics. The tree builder's dummy
+# loads and unconnected ports drive nothing and are left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> count names]} {
+  error "cannot read the parasitic annotation report:\n$annotation"
+}
+set missing {}
+foreach driver [split [string trim $names] "\n"] {
+  set driver [string trim $driver]
+  set pin [get_pins -quiet $driver]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $driver]]} {
+    set net [get_nets -quiet $driver]
+  } else {
+    error "unannotated driver $driver is not in the netlist"
+  }
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    lappend missing $driver
+  }
+}
+if {[llength $missing]} {
+  error "$name: [llength $missing] loaded drivers have no parasitics, such as [lrange $missing 0 4]"
+}
+
+# Slack
+# The slow corner is judged for setup and hold, the fast one for hold. Times in ps.
+set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+set failed 0
+foreach check $checks {
+  set slack [sta::worst_slack_cmd $check]
+  set label [expr {$check eq "max" ? "setup WNS" : "hold WHS"}]
+  if {![string is double -strict $slack] || $slack > 1e20} {
+    error "$name: no $label, so no path was timed"
+  }
+  set slack [sta::time_sta_ui $slack]
+  puts [format "%s: %s %.1f ps over %d partition instances, limit 0" $name $label $slack [llength $partitions]]
+  if {$slack < 0} {
+    report_checks -path_delay $check -group_path_count 5 -format end
+    report_checks -path_delay $check -fields {slew cap}
+    set failed 1
+  }
+}
+if {$failed} {
+  puts "$name: FAIL"
+  exit 1
+}
+puts "$name: pass"
