@@ -128,6 +128,8 @@ SIGNOFF_CORNERS = slow fast
 SIGNOFF_MODES = func shift
 SUBARRAY_FINAL = $(SUBARRAY_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+SUBARRAY_LOGS = $(WORK_HOME)/logs/asap7/dbf_subarray/base
+TOP_LOGS = $(WORK_HOME)/logs/asap7/dbf_top/base
 OWN_CHECKS = check-xstate check-clock-slew check-clock-skew check-slvt check-hold-buffers \
 	check-utilization check-channels check-ir check-flat-timing
 
@@ -153,18 +155,26 @@ signoff-subarray:
 signoff-top:
 	signoff run signoff/dbf_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dbf_top
 
+# Our scripts in the flow's environment, showing only their own lines; the
+# whole session is in the level's flow logs. Arguments: level, log name,
+# script, settings.
+OWN_LINES = ^(clock|SLVT share|hold buffers|utilization|outline|channels|flat timing|  [^ ])|^Error
+own_script = rm -f $($(1)_LOGS)/$(2).log; \
+	$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/signoff/$(3).tcl RUN_LOG_NAME_STEM=$(2) $(4) > /dev/null 2>&1; \
+	status=$$?; grep -h -E "$(OWN_LINES)" $($(1)_LOGS)/$(2).log; [ $$status -eq 0 ]
+
 # Timing scripts read signoff's export of each level with the parasitics that
 # it extracted, one corner and mode a session. signoff names its corners SS and
-# FF after the kit.
+# FF after the kit. Arguments: level, design, script, corner, mode, settings,
+# log suffix.
 SPEF_slow = SS
 SPEF_fast = FF
-timing_script = $(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/signoff/$(3).tcl RUN_LOG_NAME_STEM=$(3)_$(4)_$(5) \
-	CORNERS=$(4) SIGNOFF_CORNER=$(4) SIGNOFF_MODE=$(5) \
+timing_script = $(call own_script,$(1),$(3)_$(5)_$(4)$(7),$(3),CORNERS=$(4) SIGNOFF_CORNER=$(4) SIGNOFF_MODE=$(5) \
 	SIGNOFF_ODB=$(SIGNOFF_OUT)/$(2)/layout/final.odb SIGNOFF_SPEF=$(SIGNOFF_OUT)/$(2)/parasitics/$(SPEF_$(4)).spef \
-	SIGNOFF_SDC=$(CURDIR)/flow/constraints/$(2)_$(5).sdc
+	SIGNOFF_SDC=$(CURDIR)/flow/constraints/$(2)_$(5).sdc $(6))
 every_level_corner_mode = $(foreach corner,$(SIGNOFF_CORNERS),$(foreach mode,$(SIGNOFF_MODES), \
-	$(call timing_script,SUBARRAY,dbf_subarray,$(1),$(corner),$(mode)) || failed=1; \
-	$(call timing_script,TOP,dbf_top,$(1),$(corner),$(mode)) || failed=1;))
+	($(call timing_script,SUBARRAY,dbf_subarray,$(1),$(corner),$(mode))) || failed=1; \
+	($(call timing_script,TOP,dbf_top,$(1),$(corner),$(mode))) || failed=1;))
 
 check-xstate:
 	bash tests/xstate/run.sh
@@ -177,45 +187,47 @@ check-clock-skew:
 
 check-slvt:
 	@failed=0; \
-	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share SIGNOFF_ODB=$(SUBARRAY_FINAL) || failed=1; \
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/signoff/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share SIGNOFF_ODB=$(TOP_FINAL) || failed=1; \
+	($(call own_script,SUBARRAY,slvt_share,slvt_share,SIGNOFF_ODB=$(SUBARRAY_FINAL))) || failed=1; \
+	($(call own_script,TOP,slvt_share,slvt_share,SIGNOFF_ODB=$(TOP_FINAL))) || failed=1; \
 	exit $$failed
 
 check-hold-buffers:
 	@failed=0; \
-	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/hold_area.tcl RUN_LOG_NAME_STEM=hold_area SIGNOFF_ODB=$(SUBARRAY_FINAL) || failed=1; \
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/signoff/hold_area.tcl RUN_LOG_NAME_STEM=hold_area SIGNOFF_ODB=$(TOP_FINAL) || failed=1; \
+	($(call own_script,SUBARRAY,hold_area,hold_area,SIGNOFF_ODB=$(SUBARRAY_FINAL))) || failed=1; \
+	($(call own_script,TOP,hold_area,hold_area,SIGNOFF_ODB=$(TOP_FINAL))) || failed=1; \
 	exit $$failed
 
 check-utilization:
-	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/utilization.tcl RUN_LOG_NAME_STEM=utilization SIGNOFF_ODB=$(SUBARRAY_FINAL)
+	@$(call own_script,SUBARRAY,utilization,utilization,SIGNOFF_ODB=$(SUBARRAY_FINAL))
 
 check-channels:
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/signoff/channels.tcl RUN_LOG_NAME_STEM=channels SIGNOFF_ODB=$(TOP_FINAL)
+	@$(call own_script,TOP,channels,channels,SIGNOFF_ODB=$(TOP_FINAL))
 
 check-ir:
 	python3 flow/signoff/ir_sum.py $(SIGNOFF_OUT)/dbf_subarray/report.json $(SIGNOFF_OUT)/dbf_top/report.json
 
 # Flat timing in sta takes the Liberty of the partition's configuration, which
 # has every threshold and all the memories of both levels. The slow corner is
-# judged for setup and hold, the fast one for hold.
+# judged for setup and hold, the fast one for hold. Arguments: corner, mode,
+# settings, log suffix.
 FLAT_LIBS_slow = $(shell $(ORFS_SUBARRAY) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 FLAT_LIBS_fast = $(shell $(ORFS_SUBARRAY) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
-flat_timing = SIGNOFF_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
-	TOP_NETLIST=$(SIGNOFF_OUT)/dbf_top/layout/final.v PARTITION_NETLIST=$(SIGNOFF_OUT)/dbf_subarray/layout/final.v \
-	TOP_SPEF=$(SIGNOFF_OUT)/dbf_top/parasitics/$(SPEF_$(1)).spef \
-	PARTITION_SPEF=$(SIGNOFF_OUT)/dbf_subarray/parasitics/$(SPEF_$(1)).spef \
-	SIGNOFF_SDC=$(CURDIR)/flow/constraints/dbf_top_$(2).sdc \
-	sta -threads $(NUM_CORES) -exit $(CURDIR)/flow/signoff/flat_timing.tcl > $(SIGNOFF_OUT)/flat_timing_$(2)_$(1).log 2>&1; \
-	status=$$?; grep "^flat timing\|^Error" $(SIGNOFF_OUT)/flat_timing_$(2)_$(1).log; [ $$status -eq 0 ]
+flat_timing = mkdir -p $(SIGNOFF_OUT); \
+	env SIGNOFF_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
+	  TOP_NETLIST=$(SIGNOFF_OUT)/dbf_top/layout/final.v PARTITION_NETLIST=$(SIGNOFF_OUT)/dbf_subarray/layout/final.v \
+	  TOP_SPEF=$(SIGNOFF_OUT)/dbf_top/parasitics/$(SPEF_$(1)).spef \
+	  PARTITION_SPEF=$(SIGNOFF_OUT)/dbf_subarray/parasitics/$(SPEF_$(1)).spef \
+	  SIGNOFF_SDC=$(CURDIR)/flow/constraints/dbf_top_$(2).sdc $(3) \
+	  sta -threads $(NUM_CORES) -exit $(CURDIR)/flow/signoff/flat_timing.tcl > $(SIGNOFF_OUT)/flat_timing_$(2)_$(1)$(4).log 2>&1; \
+	status=$$?; grep -h -E "$(OWN_LINES)" $(SIGNOFF_OUT)/flat_timing_$(2)_$(1)$(4).log; [ $$status -eq 0 ]
 
 check-flat-timing:
-	@mkdir -p $(SIGNOFF_OUT); failed=0; \
+	@failed=0; \
 	$(foreach corner,$(SIGNOFF_CORNERS),$(foreach mode,$(SIGNOFF_MODES),($(call flat_timing,$(corner),$(mode))) || failed=1;)) \
 	exit $$failed
 
 # Each own check must fail on a bad input. These runs give every script an
-# input that it must reject and fail if one passes: no reset in the four-state
+# input that it must reject, and fail if one passes: no reset in the four-state
 # run, another level's parasitics, missing parasitics, a synthesized partition
 # with too much SLVT, flow logs that count hold buffers the database lacks, the
 # top's outline taken as a partition's, a partition taken as the top, IR drops
@@ -224,34 +236,28 @@ BAD_INPUTS = $(CURDIR)/build/bad_inputs
 BAD_SUBARRAY_ODB ?= $(SUBARRAY_FINAL)
 BAD_TOP_ODB ?= $(TOP_FINAL)
 BAD_SLVT_ODB ?= $(SUBARRAY_RESULTS)/1_synth.odb
-expect_failure = if $(2) > $(BAD_INPUTS)/$(1).log 2>&1; then echo "$(1): passed a bad input"; failed=1; \
-	else echo "$(1): failed as it must: `grep -h "FAIL\|Error\|ir sum\|not found" $(BAD_INPUTS)/$(1).log | head -1`"; fi;
+ir_report = printf '{"name": "%s", "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", \
+	"text": "%s %% (at most 2)"}, {"name": "drop/VSS", "status": "pass", "text": "0.2 %% (at most 2)"}]}}}\n' $(1) $(2) > $(3);
+expect_failure = if ($(2)) > $(BAD_INPUTS)/$(1).log 2>&1; then echo "$(1): passed a bad input"; failed=1; \
+	else echo "$(1): failed as it must: `grep -h -E "FAIL|Error|^ir sum:" $(BAD_INPUTS)/$(1).log | tail -1`"; fi;
 
 check-bad-inputs:
 	@mkdir -p $(BAD_INPUTS)/hold_logs; failed=0; \
 	printf '[INFO RSZ-0032] Inserted 10 hold buffers.\n' > $(BAD_INPUTS)/hold_logs/4_1_cts.log; \
-	printf '{"name": "%s", "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", "text": "%s %% (at most 2)"}, {"name": "drop/VSS", "status": "pass", "text": "0.2 %% (at most 2)"}]}}}\n' \
-	  dbf_subarray 0.5 > $(BAD_INPUTS)/subarray.json; \
-	printf '{"name": "%s", "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", "text": "%s %% (at most 2)"}, {"name": "drop/VSS", "status": "pass", "text": "0.2 %% (at most 2)"}]}}}\n' \
-	  dbf_top 1.6 > $(BAD_INPUTS)/top.json; \
+	$(call ir_report,dbf_subarray,0.5,$(BAD_INPUTS)/subarray.json) \
+	$(call ir_report,dbf_top,1.6,$(BAD_INPUTS)/top.json) \
 	printf '{"name": "dbf_top", "checks": {}}\n' > $(BAD_INPUTS)/no_ir.json; \
 	$(call expect_failure,xstate,bash tests/xstate/run.sh +reset_cycles=0) \
-	$(call expect_failure,clock_slew,$(call timing_script,SUBARRAY,dbf_subarray,clock_slew,slow,func) \
-	  SIGNOFF_SPEF=$(SIGNOFF_OUT)/dbf_top/parasitics/SS.spef) \
-	$(call expect_failure,clock_skew,$(call timing_script,TOP,dbf_top,clock_skew,fast,func) \
-	  SIGNOFF_SPEF=$(BAD_INPUTS)/missing.spef) \
-	$(call expect_failure,slvt,$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/slvt_share.tcl \
-	  RUN_LOG_NAME_STEM=bad_slvt SIGNOFF_ODB=$(BAD_SLVT_ODB)) \
-	$(call expect_failure,hold_buffers,$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/hold_area.tcl \
-	  RUN_LOG_NAME_STEM=bad_hold SIGNOFF_ODB=$(BAD_SLVT_ODB) LOG_DIR=$(BAD_INPUTS)/hold_logs) \
-	$(call expect_failure,utilization,$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/signoff/utilization.tcl \
-	  RUN_LOG_NAME_STEM=bad_utilization SIGNOFF_ODB=$(BAD_TOP_ODB)) \
-	$(call expect_failure,channels,$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/signoff/channels.tcl \
-	  RUN_LOG_NAME_STEM=bad_channels SIGNOFF_ODB=$(BAD_SUBARRAY_ODB)) \
+	$(call expect_failure,clock_slew,$(call timing_script,SUBARRAY,dbf_subarray,clock_slew,slow,func, \
+	  SIGNOFF_SPEF=$(SIGNOFF_OUT)/dbf_top/parasitics/SS.spef,_bad)) \
+	$(call expect_failure,clock_skew,$(call timing_script,TOP,dbf_top,clock_skew,fast,func, \
+	  SIGNOFF_SPEF=$(BAD_INPUTS)/missing.spef,_bad)) \
+	$(call expect_failure,slvt,$(call own_script,SUBARRAY,bad_slvt,slvt_share,SIGNOFF_ODB=$(BAD_SLVT_ODB))) \
+	$(call expect_failure,hold_buffers,$(call own_script,SUBARRAY,bad_hold,hold_area, \
+	  SIGNOFF_ODB=$(BAD_SLVT_ODB) FLOW_LOG_DIR=$(BAD_INPUTS)/hold_logs)) \
+	$(call expect_failure,utilization,$(call own_script,TOP,bad_utilization,utilization,SIGNOFF_ODB=$(BAD_TOP_ODB))) \
+	$(call expect_failure,channels,$(call own_script,SUBARRAY,bad_channels,channels,SIGNOFF_ODB=$(BAD_SUBARRAY_ODB))) \
 	$(call expect_failure,ir_sum,python3 flow/signoff/ir_sum.py $(BAD_INPUTS)/subarray.json $(BAD_INPUTS)/top.json) \
 	$(call expect_failure,ir_report,python3 flow/signoff/ir_sum.py $(BAD_INPUTS)/subarray.json $(BAD_INPUTS)/no_ir.json) \
-	$(call expect_failure,flat_timing,SIGNOFF_CORNER=slow SIGNOFF_MODE=func FLAT_LIBS="$(FLAT_LIBS_slow)" \
-	  TOP_NETLIST=$(SIGNOFF_OUT)/dbf_top/layout/final.v PARTITION_NETLIST=$(BAD_INPUTS)/missing.v \
-	  TOP_SPEF=$(SIGNOFF_OUT)/dbf_top/parasitics/SS.spef PARTITION_SPEF=$(SIGNOFF_OUT)/dbf_subarray/parasitics/SS.spef \
-	  SIGNOFF_SDC=$(CURDIR)/flow/constraints/dbf_top_func.sdc sta -exit $(CURDIR)/flow/signoff/flat_timing.tcl) \
+	$(call expect_failure,flat_timing,$(call flat_timing,slow,func,PARTITION_NETLIST=$(BAD_INPUTS)/missing.v,_bad)) \
 	exit $$failed

@@ -18,19 +18,11 @@ if {![llength $clocks]} {
   error "$name: no clocks"
 }
 
-# Both reports give one section for each clock.
+# Both reports give one section for each clock, headed "Clock NAME".
 proc sections {text} {
-  set found {}
-  foreach section [lrange [regexp -all -inline -indices {Clock \S+\n} $text] 0 end] {
-    lappend found [lindex $section 0]
-  }
   set parts {}
-  for {set i 0} {$i < [llength $found]} {incr i} {
-    set start [lindex $found $i]
-    set end [expr {$i + 1 < [llength $found] ? [lindex $found [expr {$i + 1}]] - 1 : [string length $text]}]
-    set part [string range $text $start $end]
-    regexp {^Clock (\S+)} $part -> clock
-    dict set parts $clock $part
+  foreach part [lrange [split [regsub -all {(^|\n)Clock } $text "\x01"] "\x01"] 1 end] {
+    dict set parts [lindex [split $part "\n"] 0] $part
   }
   return $parts
 }

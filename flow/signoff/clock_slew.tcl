@@ -3,12 +3,12 @@
 source [file join [file dirname [info script]] load.tcl]
 load_timing
 
-set limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] ? $::env(CLOCK_SLEW_LIMIT_PS) : 80.0}]
-set name "$::env(SIGNOFF_MODE) $::env(SIGNOFF_CORNER)"
+set limit 80.0
+set name "[[ord::get_db_block] getName] $::env(SIGNOFF_MODE) $::env(SIGNOFF_CORNER)"
 
 # Pins of the clock network
 # These are the inputs and outputs of tree buffers, inverters, gates and muxes,
-# and the clock pins of registers, macros and hardened blocks. Times are in ps.
+# and the clock pins of registers, macros and hardened blocks.
 set checked 0
 set over {}
 set worst 0.0

@@ -40,9 +40,15 @@ read_verilog $top_netlist
 link_design dbf_top
 
 # Partition instances
+# An unknown module links as an empty black box, so each must hold cells.
 set partitions [get_cells -filter "ref_name == dbf_subarray" *]
 if {![llength $partitions]} {
   error "dbf_top links no instance of dbf_subarray"
+}
+foreach inst $partitions {
+  if {![llength [get_cells -quiet "[get_full_name $inst]/*"]]} {
+    error "[get_full_name $inst] is a black box, not the partition's netlist"
+  }
 }
 
 # Constraints
@@ -60,13 +66,18 @@ foreach inst $partitions {
 # loads and unconnected ports drive nothing and are left out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> count names]} {
-  error "cannot read the parasitic annotation report:\n$annotation"
+set lines [split [sta::redirect_string_end] "\n"]
+set start [lsearch -regexp $lines {^Found \d+ unannotated drivers}]
+set end [lsearch -regexp $lines {^Found \d+ partially unannotated drivers}]
+if {$start < 0 || $end < $start} {
+  error "cannot read the parasitic annotation report"
 }
 set missing {}
-foreach driver [split [string trim $names] "\n"] {
+foreach driver [lrange $lines [expr {$start + 1}] [expr {$end - 1}]] {
   set driver [string trim $driver]
+  if {$driver eq ""} {
+    continue
+  }
   set pin [get_pins -quiet $driver]
   if {[llength $pin]} {
     set net [get_nets -quiet -of_objects $pin]
@@ -84,7 +95,12 @@ if {[llength $missing]} {
 }
 
 # Slack
-# The slow corner is judged for setup and hold, the fast one for hold. Times in ps.
+# The slow corner is judged for setup and hold, the fast one for hold.
+sta::redirect_string_begin
+report_units
+if {![regexp {time 1ps} [sta::redirect_string_end]]} {
+  error "the time unit is not 1 ps"
+}
 set checks [expr {$corner eq "slow" ? {max min} : {min}}]
 set failed 0
 foreach check $checks {

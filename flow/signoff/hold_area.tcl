@@ -28,9 +28,10 @@ if {$cell_area == 0.0} {
 }
 
 # The flow's own count
-set logs [glob -nocomplain [file join [need_env LOG_DIR] *.log]]
+set log_dir [expr {[info exists ::env(FLOW_LOG_DIR)] ? $::env(FLOW_LOG_DIR) : [need_env LOG_DIR]}]
+set logs [glob -nocomplain [file join $log_dir *.log]]
 if {![llength $logs]} {
-  error "no flow logs in $::env(LOG_DIR)"
+  error "no flow logs in $log_dir"
 }
 set inserted 0
 foreach log $logs {

@@ -67,6 +67,13 @@ proc load_timing {} {
 
   read_spef [need_file [need_env SIGNOFF_SPEF]]
   check_annotation
+
+  # Our limits and reports are in ps.
+  sta::redirect_string_begin
+  report_units
+  if {![regexp {time 1ps} [sta::redirect_string_end]]} {
+    error "the time unit is not 1 ps"
+  }
 }
 
 # Every driver with a load must have parasitics. The tree builder's dummy loads
@@ -74,14 +81,19 @@ proc load_timing {} {
 proc check_annotation {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> count names]} {
-    error "cannot read the parasitic annotation report:\n$annotation"
+  set lines [split [sta::redirect_string_end] "\n"]
+  set start [lsearch -regexp $lines {^Found \d+ unannotated drivers}]
+  set end [lsearch -regexp $lines {^Found \d+ partially unannotated drivers}]
+  if {$start < 0 || $end < $start} {
+    error "cannot read the parasitic annotation report"
   }
   set block [ord::get_db_block]
   set missing {}
-  foreach name [split [string trim $names] "\n"] {
+  foreach name [lrange $lines [expr {$start + 1}] [expr {$end - 1}]] {
     set name [string trim $name]
+    if {$name eq ""} {
+      continue
+    }
     set term [$block findBTerm $name]
     if {$term eq "NULL"} {
       set term [$block findITerm $name]

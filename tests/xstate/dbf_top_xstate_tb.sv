@@ -152,15 +152,22 @@ module dbf_top_xstate_tb;
         $display("XSTATE FAIL: %0d unknown control outputs in cycle %0d after reset (limit 0)", unknown, sampled);
         $fatal(1);
       end
-      if (m_axis_beam_tvalid === 1'b1 && m_axis_beam_tready === 1'b1) begin
-        beam_beats = beam_beats + 1;
-      end
-      if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
-        write_responses = write_responses + 1;
-      end
-      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) begin
-        read_responses = read_responses + 1;
-      end
+    end
+  end
+
+  // Transfers, counted on the edge that takes them
+  logic [SUBARRAYS-1:0] taken = '0;
+
+  always @(posedge core_clk) begin
+    taken <= tvalid & tready;
+    if (checking && m_axis_beam_tvalid === 1'b1 && m_axis_beam_tready === 1'b1) begin
+      beam_beats = beam_beats + 1;
+    end
+    if (checking && ctl_clk && s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
+      write_responses = write_responses + 1;
+    end
+    if (checking && ctl_clk && s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) begin
+      read_responses = read_responses + 1;
     end
   end
 
@@ -170,7 +177,7 @@ module dbf_top_xstate_tb;
 
   always @(negedge core_clk) begin
     for (int k = 0; k < SUBARRAYS; k++) begin
-      if (tvalid[k] && tready[k] === 1'b1) begin
+      if (taken[k] === 1'b1) begin
         tvalid[k] = 1'b0;
       end
     end

@@ -35,13 +35,13 @@ they are the next things to measure again.
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification (plan, formats, schedule, floorplan and clocking), interface, design review |
+| `doc/` | specification (plan, formats, schedule, floorplan and clocking), interface, design review, own sign-off checks |
 | `rtl/` | SystemVerilog, one module per file, memories and cells behind wrappers |
 | `macros/` | our own behavioural models of the fake SRAM macros and the clock-gate cell |
 | `model/` | bit-exact reference model, case generator, loop study, schedule check |
 | `tb/` | the top-level testbench |
 | `tests/` | generated cases (`tests/cases`) and unit benches |
-| `flow/` | ORFS configurations, Tcl hooks and constraints by level and mode |
+| `flow/` | ORFS configurations, Tcl hooks, constraints by level and mode, our own sign-off scripts |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items |
 | `runs/` | table of runs, run records, pictures |
 
@@ -59,4 +59,6 @@ packages among them if they are missing.
 This runs the model and schedule checks and the unit benches, `signoff run --only
 lock,design,bench,mutants` for the top and `--only lock,design,bench` for the partition, the
 partition through global placement with the flow checks, `signoff run --early` on both levels,
-and the floorplan check. `make signoff` (outside CI) is the full build and sign-off.
+and the floorplan check. `make signoff` (outside CI) is the full build and sign-off. It ends with
+our own checks of the targets that `signoff` does not measure, which are described in Own
+sign-off checks (`doc/`), and `make check-bad-inputs` shows each of them failing on a bad input.
