@@ -158,7 +158,7 @@ signoff-top:
 # Our scripts in the flow's environment, showing only their own lines; the
 # whole session is in the level's flow logs. Arguments: level, log name,
 # script, settings.
-OWN_LINES = ^(clock|SLVT share|hold buffers|utilization|outline|channels|flat timing|  [^ ])|^Error
+OWN_LINES = ^(clock|SLVT share|hold buffers|utilization|outline|channel|flat timing)|^Error
 own_script = rm -f $($(1)_LOGS)/$(2).log; \
 	$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/signoff/$(3).tcl RUN_LOG_NAME_STEM=$(2) $(4) > /dev/null 2>&1; \
 	status=$$?; grep -h -E "$(OWN_LINES)" $($(1)_LOGS)/$(2).log; [ $$status -eq 0 ]
@@ -239,7 +239,7 @@ BAD_SLVT_ODB ?= $(SUBARRAY_RESULTS)/1_synth.odb
 ir_report = printf '{"name": "%s", "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", \
 	"text": "%s %% (at most 2)"}, {"name": "drop/VSS", "status": "pass", "text": "0.2 %% (at most 2)"}]}}}\n' $(1) $(2) > $(3);
 expect_failure = if ($(2)) > $(BAD_INPUTS)/$(1).log 2>&1; then echo "$(1): passed a bad input"; failed=1; \
-	else echo "$(1): failed as it must: `grep -h -E "FAIL|Error|^ir sum:" $(BAD_INPUTS)/$(1).log | tail -1`"; fi;
+	else echo "$(1): failed as it must: `grep -h -E "FAIL|Error|^ir sum:" $(BAD_INPUTS)/$(1).log | head -1`"; fi;
 
 check-bad-inputs:
 	@mkdir -p $(BAD_INPUTS)/hold_logs; failed=0; \

@@ -92,7 +92,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b get
     if {$width > $limit} {
       incr over
     }
-    puts [format "  %-6s %-5s to %-15s %6.2f um %s" [$inst getName] $side $towards $width $verdict]
+    puts [format "channel %-6s %-5s to %-15s %6.2f um %s" [$inst getName] $side $towards $width $verdict]
   }
 }
 puts [format "channels [$block getName]: widest %.2f um, %d of %d channels over the limit of %.0f um" $widest $over $measured $limit]

@@ -35,7 +35,7 @@ if {$checked == 0} {
 }
 
 foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
-  puts [format "  %-60s %6.1f ps" {*}$entry]
+  puts [format "clock slew %s: %-60s %6.1f ps" $name {*}$entry]
 }
 puts [format "clock slew %s: worst %.1f ps at %s, %d of %d pins over the limit of %.0f ps" \
   $name $worst $worst_pin [llength $over] $checked $limit]
