@@ -23,9 +23,11 @@ export SYNTH_HIERARCHICAL        = 1
 export SYNTH_MINIMUM_KEEP_SIZE   = 0
 export ADDER_MAP_FILE            =
 # ABC as at the partition. With SLVT offered, ABC made 36.7% of the top's
-# cells SLVT, over the 28% limit, so the top maps to LVT and RVT only.
+# cells SLVT, over the 28% limit, and without it the shared transform missed
+# by 64 ps. So SLVT is offered, and placement gives back every SLVT cell that
+# has slack to spare (flow/vt_recover.tcl).
 export SYNTH_ARGS               ?=
-export ASAP7_USE_VT             ?= LVT RVT
+export ASAP7_USE_VT             ?= LVT RVT SLVT
 
 # Macros and the partition
 # Synthesis keeps dbf_subarray as a black box from its RTL ports, so that the
@@ -73,6 +75,7 @@ export SCAN_EN_FREE          = 1
 export PLACE_DENSITY        ?= 0.60
 export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/vt_recover.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
 # Routability mode stretched global placement past ten minutes; congestion is
