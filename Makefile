@@ -101,6 +101,7 @@ ci-model:
 ci-units:
 	bash tests/xform/run.sh
 	bash tests/control/run.sh
+	bash tests/weight/run.sh
 
 ci-rtl:
 	signoff run signoff/dbf_subarray.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-subarray

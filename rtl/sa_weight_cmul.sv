@@ -1,7 +1,8 @@
 // Complex multiply a*b or conj(a)*b of 16-bit values in two register stages, with an added offset.
-// We take a as radix-4 Booth digits, so each of the four products is eight rows of b. The first
-// stage reduces the sixteen rows of each part, the sign constants and the offset to a sum and a
-// carry row with carry-save adders, and the second adds those two. Every row is kept modulo 2^33.
+// We take a as radix-4 Booth digits, since b may come through an operand mux, so each of the four
+// products is eight rows of b. The first stage reduces the sixteen rows of each part, the sign
+// constants and the offset to a sum and a carry row with carry-save adders, and the second adds
+// those two. Every row is kept modulo 2^33.
 module sa_weight_cmul (
   input  logic               clk,
   input  logic               conjugate,
