@@ -65,8 +65,10 @@ gets no new request.
 
 After accepting a request, the front end must raise ``tuser`` on exactly one beat of that
 subarray's stream, the beat 768 samples before the first beat that carries the new delay.
-The block applies the matching phase ramp to the weights from the first frame that lies
-wholly after the step. A ``tuser`` beat that follows no accepted request is ignored.
+That beat must be accepted after the cycle in which ``dly_valid`` and ``dly_ready`` are both
+high. The block applies the matching phase ramp to the weights from the first frame that
+lies wholly after the step. A ``tuser`` beat accepted in or before the handshake cycle, or
+one that follows no accepted request, is ignored.
 
 Beam stream
 -----------

@@ -19,24 +19,18 @@ module sa_sched_step (
 
   localparam logic [15:0] NOTICE = 16'd768;
 
-  // The request reaches us through the top's registers and may land a few cycles after the
-  // mark that the front end sent right after accepting it. A mark without a request is held
-  // this many cycles before it is dropped.
-  localparam logic [3:0] MARK_HOLD = 4'd15;
-
   logic        requested;
-  logic        held;
-  logic [3:0]  hold_count;
   logic        arm_pending;
   logic [15:0] step_beat;
   logic [15:0] frame_base;
 
   // Request and mark pairing
+  // The request reaches us through a register of the top and our port register, and a mark
+  // through our port register alone, so a mark on the first beat after the handshake arrives
+  // with ramp_valid. A mark before that is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       requested <= 1'b0;
-      held <= 1'b0;
-      hold_count <= 4'd0;
       arm_pending <= 1'b0;
       frame_base <= 16'd0;
     end else begin
@@ -44,23 +38,11 @@ module sa_sched_step (
         frame_base <= sync_beat;
       end
 
-      if (hold_count != 4'd0) begin
-        hold_count <= hold_count - 4'd1;
-      end else begin
-        held <= 1'b0;
-      end
-
       if (ramp_valid && !requested && !armed) begin
         requested <= 1'b1;
       end
 
       if (mark_valid && !armed && (requested || ramp_valid)) begin
-        arm_pending <= 1'b1;
-      end else if (mark_valid && !armed) begin
-        held <= 1'b1;
-        hold_count <= MARK_HOLD;
-      end else if (held && ramp_valid) begin
-        held <= 1'b0;
         arm_pending <= 1'b1;
       end else if (restart && armed) begin
         arm_pending <= 1'b1;
