@@ -318,6 +318,7 @@ class Step:
     subarray: int
     samples: int
     ramp_valid: float
+    exact: bool = False
     mark_beat: int = None
     epoch: int = None
     first_sample: int = None
@@ -405,15 +406,17 @@ class DbfModel:
     (subarray, start beat, cycles) or None. shifts: more (subarray, first beat, cycles) changes
     of one stream's timing; a positive one is a pause, and a negative one is a lead that the
     stream gains at one beat every two cycles. delay_hold: cycles the front end holds
-    dly_ready low after dly_valid rises. ramp_commands: (subarray, cycle, samples) given
-    straight to a partition's ramp port, for studies of the step alone. control_resets:
-    blocks after whose tlast the control reset alone is pulsed, which returns the registers
-    to their reset values and keeps every core state.
+    dly_ready low after dly_valid rises. handshakes: (request number, beat, offset) for
+    requests that the front end accepts `offset` cycles after the cycle in which `beat` of
+    their subarray is accepted, in place of the hold. ramp_commands: (subarray, cycle,
+    samples) given straight to a partition's ramp port, for studies of the step alone.
+    control_resets: blocks after whose tlast the control reset alone is pulsed, which returns
+    the registers to their reset values and keeps every core state.
     """
 
     def __init__(self, samples_i, samples_q, tuser=None, writes=(), reads=(), pause=None,
                  shifts=(), delay_hold=0, keep_frames=True, error_descent=ERROR_DESCENT,
-                 error_shift=ERROR_SHIFT, ramp_commands=(), control_resets=()):
+                 error_shift=ERROR_SHIFT, ramp_commands=(), control_resets=(), handshakes=()):
         self.samples_i = np.asarray(samples_i, dtype=np.int64)
         self.samples_q = np.asarray(samples_q, dtype=np.int64)
         self.beats = self.samples_i.shape[0]
@@ -422,6 +425,7 @@ class DbfModel:
         self.tuser = np.asarray(tuser, dtype=np.int64)
         self.shifts = ([pause] if pause is not None else []) + list(shifts)
         self.delay_hold = delay_hold
+        self.handshakes = {number: (beat, offset) for number, beat, offset in handshakes}
         self.keep_frames = keep_frames
         self.error_descent = error_descent
         self.error_shift = error_shift
@@ -447,7 +451,8 @@ class DbfModel:
         self.overflows = []
         self.locked_spans = []
         self.clears = []
-        self.delay_unit = delay.DelayRequests(lambda cycle: cycle + self.delay_hold)
+        self.handshake_cycles = {}
+        self.delay_unit = delay.DelayRequests(lambda valid: self.handshake_cycles[valid])
         self.epoch = 0
         self.epoch_origin = 0
         self.epoch_start = None
@@ -861,10 +866,20 @@ class DbfModel:
         if request is None or request is known:
             return
         index, samples, valid = request
-        handshake = valid + self.delay_hold
+        number = len(self.requests)
+        exact = number in self.handshakes
+        if exact:
+            beat, offset = self.handshakes[number]
+            handshake = self.present_time(index, beat) + offset
+            if handshake <= valid + DECISION_MARGIN:
+                raise TimingError(f"request {number} rises at {valid}, too late for its "
+                                  f"handshake at {handshake}")
+        else:
+            handshake = valid + self.delay_hold
+        self.handshake_cycles[valid] = handshake
         window = f - 8
         self.requests.append(Request(index, samples, window, self.epoch, valid, handshake))
-        step = Step(index, samples, handshake + 1)
+        step = Step(index, samples, handshake + 1, exact)
         self.subarrays[index].step = step
         self.subarrays[index].steps.append(step)
 
@@ -872,8 +887,10 @@ class DbfModel:
         step = self.subarrays[k].step
         if step is None or step.mark_beat is not None:
             return
+        # A handshake tied to a beat of this stream is exact, so only an estimated one needs
+        # the margin.
         seen = self.present_time(k, beat)
-        if abs(seen - step.ramp_valid) <= 16:
+        if not step.exact and abs(seen - step.ramp_valid) <= 16:
             raise TimingError(f"mark at beat {beat} is too close to the ramp command")
         if seen < step.ramp_valid:
             return

@@ -1,6 +1,7 @@
 """Writes the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import dataclasses
 import math
 import os
 import sys
@@ -15,6 +16,8 @@ from scenario import Path
 PARAM_SLOTS = 16
 MAX_SHIFTS = 8
 MAX_REFRAMINGS = 8
+MAX_TIED = 4
+PARAM_TIED = PARAM_SLOTS + 1 + 3 * MAX_SHIFTS + 1 + MAX_REFRAMINGS
 NO_PAUSE = 0xFFFFFFFF
 BEFORE_TRAFFIC = -1
 KIND_WRITE = 0x01
@@ -38,6 +41,11 @@ ADAPT_OFF = "adapt off"
 CONTROL_RESET = "control reset"
 RESUME_BLOCKS = 4
 RESET_CYCLES = 160
+
+# Requests whose handshake the testbench ties to a marked beat of the request's subarray, to
+# test both sides of the rule that a mark counts only when accepted after the handshake cycle
+STRAY_AT_HANDSHAKE = "stray at handshake"
+MARK_AFTER_HANDSHAKE = "mark after handshake"
 
 WORKLOAD_PATHS = [Path(0.0, 1.0, 0.0), Path(0.4, 0.9, 1.0), Path(-0.3, 1.1, 2.5),
                   Path(0.7, 0.8, -1.2)]
@@ -65,6 +73,7 @@ class CaseSpec:
     stray_marks: list = field(default_factory=list)
     steps_before_freeze: int = None
     step_actions: list = field(default_factory=list)
+    tied_handshakes: list = field(default_factory=list)
     reframing_cover: list = field(default_factory=list)
     samples_per_symbol: int = 4
 
@@ -141,7 +150,8 @@ CASES = [
              delay_hold=64, expect_requests=2, steps_before_freeze=1),
     # Steps of three samples for subarrays 2 and 1, odd so that the ramp takes every angle.
     # Marks that follow no request come on every subarray before the requests, two of them
-    # on subarray 1.
+    # on subarray 1. The first request is accepted in the cycle of a stray mark on its
+    # subarray, and the second one cycle before its own mark.
     CaseSpec("steps", 6, 120, STEPS_PATHS,
              writes=[(BEFORE_TRAFFIC, model.ADDR_CONTROL,
                       model.CONTROL_ADAPT | model.CONTROL_DELAY_ENABLE),
@@ -151,7 +161,8 @@ CASES = [
              reads=[(116, model.ADDR_DELAY_STEPS), (116, model.ADDR_STATUS)],
              stray_marks=[(1, 64 * 6 + 30), (1, 64 * 25 + 3), (0, 64 * 12 + 50),
                           (2, 64 * 14 + 7), (3, 64 * 16 + 11)],
-             delay_hold=64, expect_requests=2, steps_before_freeze=2),
+             delay_hold=64, expect_requests=2, steps_before_freeze=2,
+             tied_handshakes=[STRAY_AT_HANDSHAKE, MARK_AFTER_HANDSHAKE]),
     # With an initial gain of 0x80 the slope sums stay small, so an error of a few units in
     # their products moves the angle by several sixteenths of a sample. The threshold sits
     # between the readings of windows 27 and 31 of subarray 3.
@@ -191,13 +202,15 @@ class Placement:
     resets: list
     reads: list
     marks: list
+    strays: list = field(default_factory=list)
+    handshakes: list = field(default_factory=list)
 
 
 def run(spec, placement):
     steps = [(k, beat + model.STEP_NOTICE, samples) for k, beat, samples in placement.marks]
     samples_i, samples_q = stimulus(spec, steps)
     tuser = np.zeros(len(samples_i), dtype=np.int64)
-    for k, beat in spec.stray_marks:
+    for k, beat in spec.stray_marks + placement.strays:
         tuser[beat] |= 1 << k
     for k, beat, _ in placement.marks:
         tuser[beat] |= 1 << k
@@ -205,7 +218,8 @@ def run(spec, placement):
     result = model.DbfModel(samples_i, samples_q, tuser, writes=placement.writes,
                             reads=reads, pause=spec.pause, shifts=spec.shifts,
                             delay_hold=spec.delay_hold, keep_frames=bool(spec.step_actions),
-                            control_resets=placement.resets).run()
+                            control_resets=placement.resets,
+                            handshakes=placement.handshakes).run()
     return result, samples_i, samples_q, tuser
 
 
@@ -239,20 +253,35 @@ def place(spec):
         if not unmarked:
             return placement, result, samples_i, samples_q, tuser
         request = unmarked[0]
+        number = len(marks)
         if request.epoch != result.epoch or result.reframings:
             raise NotImplementedError("delay request in a case that re-frames")
-        earliest = math.ceil((request.handshake + 1 + MARK_MARGIN) / model.BEAT_CYCLES)
-        action = spec.step_actions[len(marks)] if len(marks) < len(spec.step_actions) else None
+        action = spec.step_actions[number] if number < len(spec.step_actions) else None
+        tie = spec.tied_handshakes[number] if number < len(spec.tied_handshakes) else None
+
+        # A stray mark on the first beat after the usual hold, accepted with the request
+        handshake = request.handshake
+        if tie == STRAY_AT_HANDSHAKE:
+            stray = result.beats_before(request.subarray, request.valid + spec.delay_hold)
+            placement.strays.append((request.subarray, stray))
+            placement.handshakes.append((number, stray, 0))
+            handshake = result.present_time(request.subarray, stray)
+
+        earliest = math.ceil((handshake + 1 + MARK_MARGIN) / model.BEAT_CYCLES)
         if action is not None:
-            after = block_after(result, request.handshake)
+            after = block_after(result, handshake)
         if action == CONTROL_RESET:
             done = result.frames[after].start + model.BEAM_LAST + RESET_CYCLES
             earliest = math.ceil((done + MARK_MARGIN) / model.BEAT_CYCLES)
         block = max(-(-earliest // model.BLOCK), deadline_block(request))
+        if tie == MARK_AFTER_HANDSHAKE:
+            block = deadline_block(request)
         beat = model.BLOCK * block + MARK_OFFSET
         if beat + model.STEP_NOTICE >= len(samples_i):
             return placement, result, samples_i, samples_q, tuser
         marks.append((request.subarray, beat, request.samples))
+        if tie == MARK_AFTER_HANDSHAKE:
+            placement.handshakes.append((number, beat, -1))
         if len(marks) == spec.steps_before_freeze:
             placement.writes.append((request.window + 9, model.ADDR_DELAY_THRESHOLD, 0xFF))
 
@@ -313,6 +342,44 @@ def check_frozen_steps(spec, placement, result):
         y_re, y_im = model.beam_samples(np.sum(spec_re, axis=0), np.sum(spec_im, axis=0))
         if np.array_equal(y_re, frame.y[0]) and np.array_equal(y_im, frame.y[1]):
             raise RuntimeError(f"{spec.name}: step {number} does not change the beam")
+
+
+def check_tied_handshakes(spec, placement, result):
+    """Each tied handshake pairs the request with its own mark, and its other side shows.
+
+    The case is run again with the tied beat moved across the handshake, accepted one cycle
+    later or earlier relative to it. The beam must then differ from the case's, so that a
+    bit-exact comparison shows which mark the block took. Returns a line for each tie.
+    """
+    lines = []
+    for position, (number, beat, offset) in enumerate(placement.handshakes):
+        request = result.requests[number]
+        k = request.subarray
+        mark = placement.marks[number][1]
+        step = next(step for step in result.subarrays[k].steps
+                    if step.ramp_valid == request.handshake + 1)
+        if not step.exact or step.mark_beat != mark or not step.applied:
+            raise RuntimeError(f"{spec.name}: request {number} is not applied with its mark "
+                               f"at beat {mark}")
+
+        crossed = list(placement.handshakes)
+        crossed[position] = (number, beat, -1 - offset)
+        other = run(spec, dataclasses.replace(placement, handshakes=crossed))[0]
+        other_step = next(step for step in other.subarrays[k].steps
+                          if step.ramp_valid == other.requests[number].handshake + 1)
+        if other_step.mark_beat == mark:
+            raise RuntimeError(f"{spec.name}: request {number} takes its mark at beat {mark} "
+                               f"on either side of the handshake")
+        ours = result.beam_lines()
+        theirs = other.beam_lines()
+        changed = next((n for n, (a, b) in enumerate(zip(ours, theirs)) if a != b), None)
+        if changed is None:
+            raise RuntimeError(f"{spec.name}: the beam does not show on which side of the "
+                               f"handshake of request {number} beat {beat} lies")
+        side = "in the handshake cycle" if offset == 0 else "in the cycle after the handshake"
+        lines.append(f"  request {number}: beat {beat} of subarray {k} accepted {side}; "
+                     f"across it, beam block {changed // model.BLOCK} is the first to change")
+    return lines
 
 
 def reframing_situations(result):
@@ -383,13 +450,14 @@ def build(spec):
                            f"a beam block that the case does not reach")
     if spec.step_actions:
         check_frozen_steps(spec, placement, result)
+    tied = check_tied_handshakes(spec, placement, result)
     overflows = [k for _, k, _ in result.overflows]
     if overflows != spec.expect_overflows:
         raise RuntimeError(f"{spec.name}: overflows on subarrays {overflows}, "
                            f"expected {spec.expect_overflows}")
     if any(request.subarray not in {k for k, _, _ in marks} for request in result.requests):
         raise RuntimeError(f"{spec.name}: a request has no mark in the stream")
-    stray = set(spec.stray_marks)
+    stray = set(spec.stray_marks + placement.strays)
     for subarray in result.subarrays:
         for step in subarray.steps:
             if (step.subarray, step.mark_beat) in stray:
@@ -427,16 +495,24 @@ def build(spec):
     params.append(len(result.reframings))
     params += [r.sync_beat for r in result.reframings]
 
+    # Handshakes tied to a beat
+    if len(placement.handshakes) > MAX_TIED:
+        raise RuntimeError(f"{spec.name}: more tied handshakes than params.hex holds")
+    params += [0] * (PARAM_TIED - len(params))
+    params.append(len(placement.handshakes))
+    for tie in placement.handshakes:
+        params += list(tie)
+
     return {
         "params.hex": [f"{value & 0xFFFFFFFF:08X}" for value in params],
         "beats.hex": [beat_line(samples_i, samples_q, tuser, beat)
                       for beat in range(len(samples_i))],
         "beam.hex": [f"{line:09X}" for line in result.beam_lines()],
         "events.hex": [line for _, _, line in events],
-    }, result, placement
+    }, result, placement, tied
 
 
-def summary(spec, result, placement):
+def summary(spec, result, placement, tied):
     writes = placement.writes
     marks = placement.marks
     cost = [model.cma_cost(frame.y[0], frame.y[1], frame.modulus) for frame in result.frames]
@@ -463,7 +539,7 @@ def summary(spec, result, placement):
                      f"{r.sync_beat}, {r.missed} blocks missed")
     for _, description in reframing_situations(result):
         lines.append(f"  {description}")
-    return "\n".join(lines)
+    return "\n".join(lines + tied)
 
 
 def main():
@@ -480,13 +556,13 @@ def main():
     for spec in CASES:
         if args.only and spec.name not in args.only:
             continue
-        files, result, placement = build(spec)
+        files, result, placement, tied = build(spec)
         directory = os.path.join(args.out, spec.name)
         os.makedirs(directory, exist_ok=True)
         for name, lines in files.items():
             with open(os.path.join(directory, name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
-        print(summary(spec, result, placement))
+        print(summary(spec, result, placement, tied))
     return 0
 
 

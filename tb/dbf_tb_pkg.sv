@@ -57,6 +57,8 @@ package dbf_tb_pkg;
   localparam int MAX_SHIFTS = 8;
   localparam int PARAM_REFRAMINGS = PARAM_SHIFTS + 1 + 3 * MAX_SHIFTS;
   localparam int MAX_REFRAMINGS = 8;
+  localparam int PARAM_TIED = PARAM_REFRAMINGS + 1 + MAX_REFRAMINGS;
+  localparam int MAX_TIED = 4;
   localparam int BLOCK_BEATS = 64;
   localparam int BLOCK_CYCLES = 256;
 

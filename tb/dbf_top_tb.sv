@@ -264,6 +264,19 @@ module dbf_top_tb;
   logic [7:0] request_samples = '0;
   int steps_accepted = 0;
 
+  // Requests accepted in a cycle tied to a beat of their subarray, not after the hold
+  int tie_total = 0;
+  int tie_request [0:MAX_TIED-1];
+  int tie_stream [0:MAX_TIED-1];
+  int tie_beat [0:MAX_TIED-1];
+  int tie_offset [0:MAX_TIED-1];
+  int tie_handshake [0:MAX_TIED-1];
+  int tie_accept [0:MAX_TIED-1];
+  logic tie_done [0:MAX_TIED-1];
+  int tie_open = -1;
+  int tie_ready = 0;
+  int ties_checked = 0;
+
   task automatic load_case();
     string folder;
     int seed;
@@ -342,8 +355,26 @@ module dbf_top_tb;
         fail($sformatf("events.hex line %0d has kind %02h", i + 1, events[i][63:56]));
       end
     end
-    $display("case %s: %0d beats, %0d beam blocks, %0d events, %0d stream shifts, %0d re-framings, delay hold %0d",
-             folder, beat_total, params[1] / BLOCK_BEATS, event_total, shift_total, reframing_total, delay_hold);
+
+    tie_total = params[PARAM_TIED];
+    if (tie_total > MAX_TIED) begin
+      fail($sformatf("params.hex ties %0d handshakes, over the bench's %0d", tie_total, MAX_TIED));
+    end
+    for (int t = 0; t < tie_total; t++) begin
+      tie_request[t] = params[PARAM_TIED + 1 + 3 * t];
+      tie_beat[t] = params[PARAM_TIED + 2 + 3 * t];
+      tie_offset[t] = $signed(params[PARAM_TIED + 3 + 3 * t]);
+      if (tie_request[t] >= delay_total || tie_beat[t] >= beat_total) begin
+        fail($sformatf("params.hex ties request %0d to beat %0d; the case has %0d requests and %0d beats",
+                       tie_request[t], tie_beat[t], delay_total, beat_total));
+      end
+      tie_stream[t] = delay_index_expected[tie_request[t]];
+      tie_handshake[t] = -1;
+      tie_accept[t] = -1;
+      tie_done[t] = 1'b0;
+    end
+    $display("case %s: %0d beats, %0d beam blocks, %0d events, %0d stream shifts, %0d re-framings, delay hold %0d, %0d tied handshakes",
+             folder, beat_total, params[1] / BLOCK_BEATS, event_total, shift_total, reframing_total, delay_hold, tie_total);
   endtask
 
   function automatic logic [31:0] next_random();
@@ -452,6 +483,11 @@ module dbf_top_tb;
     for (int k = 0; k < 4; k++) begin
       pending = s_tvalid[k] && !s_tready[k];
       if (s_tvalid[k] && s_tready[k]) begin
+        for (int t = 0; t < tie_total; t++) begin
+          if (tie_stream[t] == k && tie_beat[t] == next_beat[k]) begin
+            tie_accept[t] = cycle;
+          end
+        end
         for (int r = 0; r <= reframing_total; r++) begin
           if (next_beat[k] == framing_first_beat(r) + BLOCK_BEATS - 1) begin
             complete_cycle[r][k] = cycle;
@@ -475,7 +511,8 @@ module dbf_top_tb;
           if (due_cycle(k, offered) < cycle + 1) begin
             last_fast[k] = cycle + 1;
           end
-          if (beats[offered][96 + k] && delay_open && request_index == k) begin
+          if (beats[offered][96 + k] && delay_open && request_index == k
+              && !(tie_open >= 0 && tie_stream[tie_open] == k && tie_beat[tie_open] == offered)) begin
             fail($sformatf("cycle %0d: the case marks beat %0d of subarray %0d while its delay request waits for dly_ready",
                            cycle, offered, k));
           end
@@ -510,12 +547,16 @@ module dbf_top_tb;
         steps_accepted = steps_accepted + 1;
         delay_open = 1'b0;
         dly_ready <= 1'b0;
+        if (tie_open >= 0) begin
+          tie_handshake[tie_open] = cycle;
+          tie_open = -1;
+        end
       end else if (delay_open) begin
         if (!dly_valid || dly_index != request_index || dly_samples != request_samples) begin
           fail($sformatf("cycle %0d: delay request changed to valid %0d index %0d samples %0d before dly_ready",
                          cycle, dly_valid, dly_index, $signed(dly_samples)));
         end
-        if (cycle - request_seen + 1 >= delay_hold) begin
+        if (tie_open >= 0 ? cycle + 1 >= tie_ready : cycle - request_seen + 1 >= delay_hold) begin
           dly_ready <= 1'b1;
         end
       end else if (dly_valid && delay_free) begin
@@ -537,14 +578,45 @@ module dbf_top_tb;
                          $signed(delay_samples_expected[delay_next])));
         end
         $display("cycle %0d: delay request subarray %0d, %0d samples", cycle, dly_index, $signed(dly_samples));
+
+        // A tied request is accepted offset cycles after the cycle in which its beat is due
+        tie_open = -1;
+        for (int t = 0; t < tie_total; t++) begin
+          if (tie_request[t] == delay_next) begin
+            tie_open = t;
+            tie_ready = due_cycle(tie_stream[t], tie_beat[t]) + tie_offset[t];
+            if (tie_ready <= cycle) begin
+              fail($sformatf("cycle %0d: delay request %0d came after cycle %0d, in which the case accepts it",
+                             cycle, delay_next, tie_ready));
+            end
+          end
+        end
         delay_next = delay_next + 1;
         delay_open = 1'b1;
         request_seen = cycle;
         request_index = dly_index;
         request_samples = dly_samples;
-        if (delay_hold <= 1) begin
+        if (tie_open >= 0 ? tie_ready == cycle + 1 : delay_hold <= 1) begin
           dly_ready <= 1'b1;
         end
+      end
+    end
+  end
+
+  // A tied beat must be accepted in the planned cycle, or the run does not test the mark rule
+  always @(negedge core_clk) begin
+    for (int t = 0; t < tie_total; t++) begin
+      if (!tie_done[t] && tie_handshake[t] >= 0 && tie_accept[t] >= 0) begin
+        if (tie_handshake[t] != tie_accept[t] + tie_offset[t]) begin
+          fail($sformatf("cycle %0d: delay request %0d was accepted in cycle %0d and beat %0d of subarray %0d in cycle %0d, not %0d cycles apart",
+                         cycle, tie_request[t], tie_handshake[t], tie_beat[t], tie_stream[t], tie_accept[t],
+                         tie_offset[t]));
+        end
+        $display("cycle %0d: delay request %0d accepted in cycle %0d, beat %0d of subarray %0d%s in cycle %0d",
+                 cycle, tie_request[t], tie_handshake[t], tie_beat[t], tie_stream[t],
+                 beats[tie_beat[t]][96 + tie_stream[t]] ? " (marked)" : "", tie_accept[t]);
+        tie_done[t] = 1'b1;
+        ties_checked = ties_checked + 1;
       end
     end
   end
@@ -1740,6 +1812,9 @@ module dbf_top_tb;
          || test == "slope" || test == "frozen" || test == "config" || test == "backpressure")
         && events_done != events_due) begin
       fail($sformatf("%0d of the case's %0d register events ran", events_done, events_due));
+    end
+    if (ties_checked != tie_total) begin
+      fail($sformatf("%0d of the case's %0d tied handshakes were checked", ties_checked, tie_total));
     end
     if (delay_next < delay_total && delay_deadline[delay_next] <= beats_offered
         && delay_deadline[delay_next] < delay_deadline_limit) begin
