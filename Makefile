@@ -1,7 +1,7 @@
 # Mistley-DBF implementation flow
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 WORK_HOME ?= $(CURDIR)/build/flow
 
 # The platform sets DONT_USE_CELLS with "=", so ours goes on the command line.
@@ -23,6 +23,7 @@ SUBARRAY_VIEWS ?= $(WORK_HOME)/views/dbf_subarray
 TOP_RESULTS = $(WORK_HOME)/results/asap7/dbf_top/base
 
 .PHONY: synth-subarray floorplan-subarray place-subarray views-subarray clean-subarray
+.PHONY: cts-subarray grt-subarray route-subarray finish-subarray scan-subarray picture-route-subarray
 .PHONY: netlist-top synth-top floorplan-top place-top clean-top
 .PHONY: size-subarray ci-place check-floorplan check-floorplan-top report-subarray report-top
 
@@ -38,6 +39,20 @@ floorplan-subarray:
 
 place-subarray:
 	$(ORFS_SUBARRAY) place
+
+# The back end runs each stage from the database before it, so that a stage
+# can be repeated without rebuilding what comes earlier.
+cts-subarray:
+	$(ORFS_SUBARRAY) do-cts
+
+grt-subarray:
+	$(ORFS_SUBARRAY) do-grt
+
+route-subarray:
+	$(ORFS_SUBARRAY) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish-subarray:
+	$(ORFS_SUBARRAY) do-finish do-gds
 
 # One session for each corner of the views
 views-subarray: place-subarray

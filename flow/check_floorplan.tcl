@@ -239,6 +239,69 @@ if {$scan_flops == 0} {
   miss "no scan flops"
 }
 
+# Scan chains
+# Each chain is traced back from its scan_out pin, through the buffers that
+# repair adds, from QN to SI until it reaches scan_in.
+proc driver_through_buffers {net start_net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {$net eq $start_net ? "scan_in" : "NULL"}]
+    }
+    set inst [$driver getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {HB*} [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set lengths {}
+set on_chain {}
+set chains [expr {$level eq "dbf_subarray" ? {0 1} : {}}]
+foreach c $chains {
+  set in_net [[$block findBTerm "scan_in\[$c\]"] getNet]
+  set out_net [[$block findBTerm "scan_out\[$c\]"] getNet]
+  set source [driver_through_buffers $out_net $in_net]
+  set length 0
+  set last ""
+  while {$source ni {NULL scan_in}} {
+    if {[[$source getMTerm] getName] ne "QN" ||
+        ![string match SDF* [[[$source getInst] getMaster] getName]]} {
+      break
+    }
+    set flop [$source getInst]
+    if {[dict exists $on_chain [$flop getName]]} {
+      miss "scan chain $c meets [$flop getName] twice"
+      break
+    }
+    dict set on_chain [$flop getName] $c
+    if {$last eq ""} {
+      set last [$flop getName]
+    }
+    incr length
+    set source [driver_through_buffers [[$flop findITerm SI] getNet] $in_net]
+  }
+  if {$source ne "scan_in"} {
+    miss "scan chain $c is broken after $length flops from scan_out\[$c\]"
+  }
+  if {[string match *sync_stage1* $last]} {
+    miss "scan chain $c ends on the synchronizer stage $last"
+  }
+  lappend lengths $length
+  puts "Scan chain $c: $length flops"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 4} {
+  miss "scan chains of $lengths flops are not balanced"
+}
+if {[llength $chains] && [dict size $on_chain] != $scan_flops} {
+  miss "[expr {$scan_flops - [dict size $on_chain]}] scan flops are on no chain"
+}
+
 if {$misses} {
   puts "Floorplan check: $misses misses"
   exit 1

@@ -62,9 +62,34 @@ export IO_PLACER_V          = M5
 export SCAN_EN_FREE          = 1
 export PLACE_DENSITY        ?= 0.62
 export GPL_TIMING_DRIVEN     = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
 # Routability mode stretched global placement past ten minutes; congestion is
 # judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Timing repair
+# Setup is repaired on the worst 5% of endpoints only: the misses are all in
+# the weighting multipliers, whose stages the RTL is redrawing, and a full
+# repair there only grows the area. Hold is repaired in full.
+export TNS_END_PERCENT   = 5
+export SKIP_LAST_GASP    = 1
+export HOLD_SLACK_MARGIN = 10
+# Extra hold at the macro clock pins, by pin uncertainty in the flow alone
+export MACRO_HOLD_MARGIN = 50
+
+# Clock tree
+# The SDC is read again once the tree is built, so that the port budgets
+# count from the registers' mean arrival.
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# BUFx12 in the flops' Vt keeps clock slew under 80 ps at SS with few levels.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
