@@ -23,7 +23,7 @@ SUBARRAY_VIEWS ?= $(WORK_HOME)/views/dbf_subarray
 TOP_RESULTS = $(WORK_HOME)/results/asap7/dbf_top/base
 
 .PHONY: synth-subarray floorplan-subarray place-subarray views-subarray clean-subarray
-.PHONY: cts-subarray grt-subarray route-subarray finish-subarray scan-subarray picture-route-subarray
+.PHONY: cts-subarray grt-subarray route-subarray finish-subarray routed-views-subarray write-views-subarray scan-subarray picture-route-subarray
 .PHONY: netlist-top synth-top floorplan-top place-top clean-top
 .PHONY: size-subarray ci-place check-floorplan check-floorplan-top report-subarray report-top
 
@@ -55,11 +55,25 @@ finish-subarray:
 	$(ORFS_SUBARRAY) do-finish do-gds
 
 # One session for each corner of the views
+# Placed views let the top start early; routed views come from the extracted
+# parasitics of the final database.
 views-subarray: place-subarray
+	$(MAKE) write-views-subarray VIEW_SOURCE=3_place
+
+routed-views-subarray:
+	$(MAKE) write-views-subarray VIEW_SOURCE=6_final
+
+write-views-subarray:
 	for corner in slow typical fast; do \
 	  $(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEWS_DIR=$(SUBARRAY_VIEWS) || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(SUBARRAY_VIEWS) || exit 1; \
 	done
+
+# Scan shift simulation of the stitched netlist
+SCAN_ODB ?= $(SUBARRAY_RESULTS)/6_final.odb
+
+scan-subarray:
+	NUM_CORES=$(NUM_CORES) bash tests/scan/run.sh $(SCAN_ODB)
 
 ci-place: place-subarray
 	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks

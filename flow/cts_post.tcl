@@ -21,7 +21,10 @@ proc register_leaves {root} {
       }
       set inst [$iterm getInst]
       if {[clock_buffer $inst]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
       } elseif {[string match SDF* [[$inst getMaster] getName]]} {
         incr registers
       }

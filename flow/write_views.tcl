@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed partition, one corner a session
+# Abstract and timing view of the partition, one corner a session
 
 # With several corners loaded, write_timing_model gives the fast view the slow
 # clock-to-output, so each corner gets a session of its own.
@@ -12,9 +12,18 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 # The SDC is read without drivers, because write_timing_model would count the
 # clock port's driver into every arc of the view.
 set ::env(WRITING_VIEWS) 1
+set routed [expr {$::env(VIEW_SOURCE) eq "6_final"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The top gives the source latency; the view keeps only the partition's own.
 set_clock_latency -source 0 [all_clocks]

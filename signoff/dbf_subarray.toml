@@ -60,4 +60,4 @@ model = ["macros/fakeram7_256x32.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis and the chains are stitched in the layout"
+reason = "scan flops replace the plain flops after synthesis, and two chains are stitched by location after global placement, so scan_out is driven only in the layout"
