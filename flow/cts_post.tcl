@@ -37,21 +37,80 @@ proc register_leaves {root} {
   return $leaves
 }
 
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set root [$block findNet $net_name]
+proc nearest_net {candidates iterm} {
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best $root
+  set best NULL
   set best_distance inf
-  foreach leaf [register_leaves $root] {
-    lassign $leaf net buffer
+  foreach candidate $candidates {
+    lassign $candidate net buffer
     lassign [$buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
+  }
+  return $best
+}
+
+# Clock gates one level above the register leaves
+# The tree builder clocks the gates from a shallow tree of their own, so gated
+# registers came out 40 to 140 ps before the free ones. From the level above
+# the leaves, a gate and its two-level subtree end near the leaf latency.
+set clock_root [[$block findBTerm core_clk] getNet]
+set leaves [register_leaves $clock_root]
+set branches {}
+foreach leaf $leaves {
+  set branch [[[lindex $leaf 1] findITerm A] getNet]
+  set driver [$branch getFirstOutput]
+  if {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
+    dict set branches [$branch getName] [list $branch [$driver getInst]]
+  }
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set branch [nearest_net [dict values $branches] $clock_pin]
+  if {$branch ne "NULL"} {
+    $clock_pin disconnect
+    $clock_pin connect $branch
+    incr moved_gates
+  }
+}
+
+# Buffers of the gates' own tree that now drive nothing
+set removed_buffers 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![clock_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed_buffers
+      set changed 1
+    }
+  }
+}
+utl::info FLW 923 "Clock tree: $moved_gates clock gates moved above the register leaves, $removed_buffers buffers removed"
+
+# Macro clock pins
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set root [$block findNet $net_name]
+  set best [nearest_net [register_leaves $root] $iterm]
+  if {$best eq "NULL"} {
+    set best $root
   }
   $iterm connect $best
   utl::info FLW 922 "Clock tree: $inst_name/$pin_name on [$best getName]"
@@ -65,15 +124,15 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
 # Hold margin at the macros
-# Paths into the macros need about 50 ps more hold than the flow sees, and a
-# fix inside the partition is cheaper than at the top.
+# The macros' own 50 ps hold time rests on a typical view alone, so their pins
+# get a margin of their own on top of the clock's uncertainty.
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
   set_clock_uncertainty -hold $::env(MACRO_HOLD_MARGIN) [get_pins $inst_name/$pin_name]
 }
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

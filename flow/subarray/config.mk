@@ -75,9 +75,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # repair there only grows the area. Hold is repaired in full.
 export TNS_END_PERCENT   = 5
 export SKIP_LAST_GASP    = 1
+# Setup repair after the tree ran 600 iterations in 5 minutes for 50 ps, so
+# it is capped there and at global routing.
+export SETUP_REPAIR_ITERATIONS = 300
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_pre.tcl
 export HOLD_SLACK_MARGIN = 10
-# Extra hold at the macro clock pins, by pin uncertainty in the flow alone
-export MACRO_HOLD_MARGIN = 50
+# Hold uncertainty at the macro clock pins, in the flow alone: the clock's
+# 5 ps and 10 ps more
+export MACRO_HOLD_MARGIN = 15
 
 # Clock tree
 # The SDC is read again once the tree is built, so that the port budgets
