@@ -144,3 +144,9 @@ picture-subarray:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(SUBARRAY_RESULTS)/3_place.odb PICTURE_WIDTH=480 \
 	  PICTURE_PNG=$(CURDIR)/runs/pictures/dbf_subarray_place.png \
 	  openroad -no_splash -gui -exit $(CURDIR)/flow/save_picture.tcl
+
+# Layout picture of the routed partition
+picture-route-subarray:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(SUBARRAY_RESULTS)/6_final.odb PICTURE_WIDTH=480 PICTURE_ROUTING=1 \
+	  PICTURE_PNG=$(CURDIR)/runs/pictures/dbf_subarray_route.png \
+	  openroad -no_splash -gui -exit $(CURDIR)/flow/save_picture.tcl

@@ -7,6 +7,9 @@ set micron [[ord::get_db] getDbuPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
 
-gui::set_display_controls "Nets/*" visible false
+# Routing is shown only where it was asked for, since signal wires hide the cells
+if {![info exists ::env(PICTURE_ROUTING)]} {
+  gui::set_display_controls "Nets/*" visible false
+}
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 exit
