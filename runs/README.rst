@@ -11,7 +11,12 @@ trial-synthesis (partition)   synthesis      not run  not run    not run not run
 trial-synthesis (top)         synthesis      not run  not run    not run not run   not   43,343 cells
 trial-placement (partition)   placement      -320     -41.4      not run not run   not   10,021 um2
 trial-placement (top)         placement      -382     -9.05      not run not run   not   47,990 cells
+first-route (partition)       GDS            -283     -37.0      pass    0         0     10,165 um2
 ============================= ============== ======== ========== ======= ========= ===== ============
 
-Records: ``trial-synthesis.rst``, ``trial-placement.rst``. The bench and mutant figures are
-in the README; they come from ``signoff run`` with ``--only lock,design,bench,mutants``.
+The routed row is from ``signoff run`` on the final layout, where timing is extracted and
+every corner is judged alone; its DRC column is the router's own count.
+
+Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``first-route-subarray.rst``. The
+bench and mutant figures are in the README; they come from ``signoff run`` with ``--only
+lock,design,bench,mutants``.
