@@ -42,7 +42,8 @@ The first tree, with the gates left where the tree builder put them, clocked the
 a shallow tree of their own, so the gated registers came out about 140 ps before the free
 ones at SS (setup skew 167 ps), and hold into the macros stayed at -56 ps against a margin
 that we had set too high. Hung above the leaves, the gated registers now come out about
-120 ps late at SS instead (setup skew 126 ps after the tree, 129 ps at global route). The
+120 ps late at SS instead (setup skew 126 ps after the tree, 129 ps at global route). Sign-off, which reads skew over
+all registers rather than the worst pair, gives 79 ps. The
 gate and its two-level subtree take about three buffer levels, so the next run hangs each
 gate on the net whose arrival plus its subtree's delay comes nearest the leaf latency,
 measured rather than counted in levels.
@@ -88,9 +89,53 @@ transform's ``u_pair2`` and ``u_rotate0`` exceed the 120 ps slew limit, by up to
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/dbf_subarray.toml -j 6 --out build/signoff/full-subarray`` ran every
+check in 24 minutes and ended SIGNOFF FAIL, with 18 checks passed and ``slack`` open.
+
+=========== ======= ===========================================================================
+check       result  figure
+=========== ======= ===========================================================================
+slack       open    setup at SS -282.8 ps, 304 of 10,087 endpoints, -37.0 ns in all; TT +28.0 ps
+                    and FF +191.5 ps; hold +18.9 ps at SS, +11.4 at TT, +3.7 at FF; shift mode met
+clocks      pass    skew 79 ps, latency 268 ps, clock slew 59.95 ps at TT (limit 60), port
+                    registers within 18 ps of the mean
+routing     pass    no open or short
+drc         pass    0 violations
+lvs         pass    7 of 7
+antenna     n/a     the kit has no antenna rules; the flow's own check found none
+equiv       pass    final netlist equal to the synthesized one
+electrical  fail    35 to 43 data pins over the 120 ps slew limit, up to 149 ps at FF
+ir          fail    drop 0.74% on VDD and 0.69% on VSS against 0.5%, at the west macro
+                    ``u_xform/u_pair0/u_second_delay``
+gatesim     fail    both netlists pass from three random starts and fail from all ones
+rtl         fail    514 of 4,343 registers' next states differ from the RTL
+structure   fail    ``ramp_samples[7]`` is an unread input
+mutants     fail    24 of 30 caught (80%, needs 85)
+size        fail    only the stale pending row, which is now removed (55,264 synthesized cells)
+record      error   ``runs/signoff.csv`` has no row for the partition yet
+=========== ======= ===========================================================================
+
+The other passes are placement, grid, design, crossings, parasitics, corners, exceptions,
+constrained, sdc, bench, power (63.5 mW) and coverage. Cell area is 8,145 um2 of standard
+cells and 1,951 um2 of macros, 53.7% of the core.
 
 What failed or was not run
 --------------------------
 
-OPEN_ITEMS
+Setup at SS is the open item that this run was not meant to close: every failing path ends in
+the weighting and slope multipliers, which the RTL is redrawing. The flow takes the new RTL
+as it is, since every hook finds its objects by query.
+
+The worst of the slow pins are loads of one net in ``u_xform/u_pair2``, an INVx13 driving 48
+loads over 11 by 17 um; a few more lie in ``u_rotate0``. No clock pin is among them, so the
+clock stays within the SDC's 80 ps at every corner. Repair at global route saw only two slew misses on its
+estimates, so the next run gives ``repair_design`` a slew margin. The drop at the west macro
+column wants more M5 straps over the macros or a finer M6 pitch there. Hold at FF has only
+3.7 ps, against the 4 to 6 ps that flat timing at the top may take, so the next run raises
+the flow's hold margin to 15 ps. The clock gates should be hung by measured arrival, as above.
+
+``gatesim`` fails from all ones on the synthesized netlist as well, ``rtl`` judges a final
+netlist that ``equiv`` proves equal to the synthesized one, and ``structure`` and ``mutants``
+concern the RTL, so none of them comes from the back end. We have not run ``--record``, and the top has
+not been rebuilt on the routed views, which ``make routed-views-subarray`` wrote one corner a
+session from the extracted SPEF.
