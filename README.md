@@ -24,6 +24,7 @@ model, constraints, and both levels placed. Open items are listed in `signoff/pe
 | partition cells | about 22,000 (66,000 at most synthesized) | 68,497 at the first synthesis | runs/trial-synthesis.rst |
 | top cells (own logic) | about 18,000 (54,000 at most) | 43,343 | runs/trial-synthesis.rst |
 | placed setup WNS at SS | no worse than -45 ps | partition -320 ps, top -382 ps | runs/trial-placement.rst |
+| routed partition (`make cts-subarray grt-subarray route-subarray finish-subarray`) | signoff passes | setup -283 ps at SS, hold +3.7 ps at FF, DRC and LVS clean, skew 79 ps | runs/first-route-subarray.rst |
 | SLVT share | at most 28% | partition 21.6% at placement | runs/trial-placement.rst |
 | early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci-early` |
 
