@@ -39,14 +39,14 @@ after it, and the clock gates on the nearest net one level above the leaves.
 timing. The macros' pins get a hold uncertainty of 15 ps on top of their own 50 ps hold time.
 
 The first tree, with the gates left where the tree builder put them, clocked the gates from
-a shallow tree of their own, so the gated registers came out about 140 ps before the free
-ones at SS (setup skew 167 ps), and hold into the macros stayed at -56 ps against a margin
-that we had set too high. Hung above the leaves, the gated registers now come out about
-120 ps late at SS instead (setup skew 126 ps after the tree, 129 ps at global route). Sign-off, which reads skew over
-all registers rather than the worst pair, gives 79 ps. The
-gate and its two-level subtree take about three buffer levels, so the next run hangs each
-gate on the net whose arrival plus its subtree's delay comes nearest the leaf latency,
-measured rather than counted in levels.
+a shallow tree of their own, about 140 ps before the registers at SS (setup skew 167 ps on a
+gate's enable check), and the gated registers about 40 ps before the free ones at FF. Hold
+into the macros stayed at -56 ps against a margin that we had set too high. Hung above the
+leaves, the gated registers now come out about 120 ps after the free ones at SS (setup skew
+126 ps after the tree, 129 ps at global route). Sign-off, which reads skew over all
+registers rather than the worst pair, gives 79 ps. A gate and its two-level subtree take
+about three buffer levels, so the next run hangs each gate on the net whose arrival plus its
+subtree's delay comes nearest the leaf latency, measured rather than counted in levels.
 
 Setup repair is limited to the worst 5% of endpoints and 300 iterations a stage, because all
 the misses lie in the multipliers that the RTL is redrawing. A full repair after the tree had
