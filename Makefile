@@ -1,7 +1,7 @@
 # Mistley-DBF implementation flow
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 WORK_HOME ?= $(CURDIR)/build/flow
 
 # The platform sets DONT_USE_CELLS with "=", so ours goes on the command line.
@@ -23,6 +23,7 @@ SUBARRAY_VIEWS ?= $(WORK_HOME)/views/dbf_subarray
 TOP_RESULTS = $(WORK_HOME)/results/asap7/dbf_top/base
 
 .PHONY: synth-subarray floorplan-subarray place-subarray views-subarray clean-subarray
+.PHONY: cts-subarray grt-subarray route-subarray finish-subarray routed-views-subarray write-views-subarray scan-subarray picture-route-subarray
 .PHONY: netlist-top synth-top floorplan-top place-top clean-top
 .PHONY: size-subarray check-floorplan check-floorplan-top report-subarray report-top
 
@@ -39,12 +40,44 @@ floorplan-subarray:
 place-subarray:
 	$(ORFS_SUBARRAY) place
 
+# The back end runs each stage from the database before it, so that a stage
+# can be repeated without rebuilding what comes earlier.
+cts-subarray:
+	$(ORFS_SUBARRAY) do-cts
+
+grt-subarray:
+	$(ORFS_SUBARRAY) do-grt
+
+route-subarray:
+	$(ORFS_SUBARRAY) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish-subarray:
+	$(ORFS_SUBARRAY) do-finish do-gds
+
+# The whole partition to GDS, each stage only when its inputs are newer
+final-subarray:
+	$(ORFS_SUBARRAY) finish
+
 # One session for each corner of the views
+# Placed views let the top start early; routed views come from the extracted
+# parasitics of the final database.
 views-subarray: place-subarray
+	$(MAKE) write-views-subarray VIEW_SOURCE=3_place
+
+routed-views-subarray:
+	$(MAKE) write-views-subarray VIEW_SOURCE=6_final
+
+write-views-subarray:
 	for corner in slow typical fast; do \
 	  $(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEWS_DIR=$(SUBARRAY_VIEWS) || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(SUBARRAY_VIEWS) || exit 1; \
 	done
+
+# Scan shift simulation of the stitched netlist
+SCAN_ODB ?= $(SUBARRAY_RESULTS)/6_final.odb
+
+scan-subarray:
+	NUM_CORES=$(NUM_CORES) bash tests/scan/run.sh $(SCAN_ODB)
 
 report-subarray:
 	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place CORNERS=slow
@@ -136,7 +169,7 @@ picture-subarray:
 # fails, and the target fails at the end if any did. The partition's targets
 # to GDS and to its views belong to its own section.
 SUBARRAY_GDS_TARGET ?= final-subarray
-SUBARRAY_VIEWS_TARGET ?= views-subarray
+SUBARRAY_VIEWS_TARGET ?= routed-views-subarray
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 SIGNOFF_CORNERS = slow fast
 SIGNOFF_MODES = func shift
@@ -275,3 +308,9 @@ check-bad-inputs:
 	$(call expect_failure,ir_report,python3 flow/signoff/ir_sum.py $(BAD_INPUTS)/subarray.json $(BAD_INPUTS)/no_ir.json) \
 	$(call expect_failure,flat_timing,$(call flat_timing,slow,func,PARTITION_NETLIST=$(BAD_INPUTS)/missing.v,_bad)) \
 	exit $$failed
+
+# Layout picture of the routed partition
+picture-route-subarray:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(SUBARRAY_RESULTS)/6_final.odb PICTURE_WIDTH=480 PICTURE_ROUTING=1 \
+	  PICTURE_PNG=$(CURDIR)/runs/pictures/dbf_subarray_route.png \
+	  openroad -no_splash -gui -exit $(CURDIR)/flow/save_picture.tcl

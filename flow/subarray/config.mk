@@ -62,9 +62,41 @@ export IO_PLACER_V          = M5
 export SCAN_EN_FREE          = 1
 export PLACE_DENSITY        ?= 0.62
 export GPL_TIMING_DRIVEN     = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/vt_recover.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
 # Routability mode stretched global placement past ten minutes; congestion is
 # judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Timing repair
+# Setup repair after the tree ran 600 iterations in 5 minutes for 50 ps, when
+# the multipliers still missed by 300 ps, so it is capped there and at global
+# routing. The first routed run left data pins at up to 149 ps against the
+# 120 ps limit, so repair_design keeps 20% off it.
+export SKIP_LAST_GASP    = 1
+export SETUP_REPAIR_ITERATIONS = 300
+export SLEW_MARGIN       = 20
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_pre.tcl
+# Flat timing at the top reads hold inside a block 4 to 6 ps worse than the
+# block alone, and the first routed run kept only 3.7 ps at FF.
+export HOLD_SLACK_MARGIN = 15
+# Hold uncertainty at the macro clock pins, in the flow alone: the clock's
+# 5 ps and 10 ps more
+export MACRO_HOLD_MARGIN = 15
+
+# Clock tree
+# The SDC is read again once the tree is built, so that the port budgets
+# count from the registers' mean arrival.
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# BUFx12 in the flops' Vt keeps clock slew under 80 ps at SS with few levels.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
