@@ -12,6 +12,8 @@ trial-synthesis (top)         synthesis      not run  not run    not run not run
 trial-placement (partition)   placement      -320     -41.4      not run not run   not   10,021 um2
 trial-placement (top)         placement      -382     -9.05      not run not run   not   47,990 cells
 top-rtl-timing (top)          placement      -64      -2.12      not run not run   not   45,142 cells
+weight-multiplier (partition) placement      +11.9    0          not run not run   not   51,600 cells
+top-slvt-recovery (top)       placement      -12.9    -0.07      not run not run   not   44,110 cells
 first-route (partition)       GDS            -283     -37.0      pass    0         0     10,165 um2
 ============================= ============== ======== ========== ======= ========= ===== ============
 
@@ -19,5 +21,6 @@ The routed row is from ``signoff run`` on the final layout, where timing is extr
 every corner is judged alone; its DRC column is the router's own count.
 
 Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``top-rtl-timing.rst``,
+``top-slvt-recovery.rst``, ``weight-multiplier.rst``,
 ``first-route-subarray.rst``. The bench and mutant figures are in the README; they come from
 ``signoff run`` with ``--only lock,design,bench,mutants``.
