@@ -61,3 +61,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and two chains are stitched by location after global placement, so scan_out is driven only in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["ramp_samples[7]"]
+reason = "the ramp factor of bin k is W_128^(d*k), so only d modulo 128 is read; the port carries the whole step as the top's delay port gives it"
