@@ -11,7 +11,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 SUBARRAY_VERILOG_FILES ?= $(filter-out $(CURDIR)/rtl/dbf_top.sv $(CURDIR)/rtl/top_%,$(wildcard $(CURDIR)/rtl/*.sv))
 TOP_VERILOG_FILES ?= $(wildcard $(CURDIR)/rtl/*.sv)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs its stages one at a time, even under make ci's parallel groups,
+# because its stage files are not all targets of their own.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 ORFS_SUBARRAY = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/subarray/config.mk \
 	SUBARRAY_VERILOG_FILES="$(SUBARRAY_VERILOG_FILES)"
