@@ -115,15 +115,16 @@ clean-top:
 	$(ORFS_TOP) clean_all
 
 # Checks of the landing: model, unit benches, RTL sign-off items, the partition
-# through global placement, the early constraint checks and the floorplan check.
+# through placement, the early constraint checks and the floorplan check.
 # The groups run side by side. The partition is placed in a flow variant of its
-# own and without timing-driven mode, which the checks do not depend on and
-# which takes most of global placement's time.
+# own, without timing-driven global placement and without the SLVT recovery,
+# which none of its checks depend on and which take most of placement's time.
 SIGNOFF_CORES ?= 6
 CI_CORES ?= 4
 CI_VARIANT = ci
 CI_RESULTS = $(WORK_HOME)/results/asap7/dbf_subarray/$(CI_VARIANT)
-ORFS_CI = $(ORFS_SUBARRAY) FLOW_VARIANT=$(CI_VARIANT) NUM_CORES=$(CI_CORES) GPL_TIMING_DRIVEN=0
+ORFS_CI = $(ORFS_SUBARRAY) FLOW_VARIANT=$(CI_VARIANT) NUM_CORES=$(CI_CORES) GPL_TIMING_DRIVEN=0 \
+	PRE_DETAIL_PLACE_TCL=
 
 .PHONY: ci ci-all ci-model ci-units ci-rtl ci-early ci-place
 
@@ -151,12 +152,12 @@ ci-rtl:
 	signoff run signoff/dbf_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-top
 
 ci-place:
-	$(ORFS_CI) $(CI_RESULTS)/3_3_place_gp.odb
-	$(ORFS_CI) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb
-	$(ORFS_CI) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+	$(ORFS_CI) place
+	$(ORFS_CI) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	$(ORFS_CI) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 ci-early: ci-place netlist-top
-	signoff run signoff/dbf_subarray.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early-subarray
+	signoff run signoff/dbf_subarray.toml --early $(CI_RESULTS)/3_place.odb --out build/signoff/ci-early-subarray
 	signoff run signoff/dbf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-top
 
 # Placement picture of the partition for runs/pictures

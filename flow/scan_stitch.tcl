@@ -102,18 +102,29 @@ for {set c 0} {$c < $chain_count} {incr c} {
   }
 
   # Scan output buffer, in place of the tie cell that drove the port
+  # Without timing-driven placement the synthesized buffer between the tie
+  # cell and the port is still there, and it becomes the chain's buffer.
   set out_term [$block findBTerm "scan_out\[$c\]"]
   set out_net [$out_term getNet]
-  if {![tie_driven $out_net]} {
+  set port_driver [$out_net getFirstOutput]
+  if {$port_driver ne "NULL" && [string match BUF* [[[$port_driver getInst] getMaster] getName]]
+      && [tie_driven [[[$port_driver getInst] findITerm A] getNet]]} {
+    set out_buffer [$port_driver getInst]
+    set buffer_input [$out_buffer findITerm A]
+    lappend old_ties [[[$buffer_input getNet] getFirstOutput] getInst]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  } elseif {[tie_driven $out_net]} {
+    set tie [[$out_net getFirstOutput] getInst]
+    lassign [$tie getLocation] x y
+    odb::dbInst_destroy $tie
+    set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
+    place_beside $out_buffer $x $y
+    [$out_buffer findITerm A] connect $previous
+    [$out_buffer findITerm Y] connect $out_net
+  } else {
     utl::error FLW 913 "scan_out\[$c\] is not tied low"
   }
-  set tie [[$out_net getFirstOutput] getInst]
-  lassign [$tie getLocation] x y
-  odb::dbInst_destroy $tie
-  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
-  place_beside $out_buffer $x $y
-  [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm Y] connect $out_net
 
   utl::info FLW 914 "Scan chain $c: [llength $chain] flops from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }
