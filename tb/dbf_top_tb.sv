@@ -35,7 +35,12 @@ module dbf_top_tb;
   logic core_quiet = 1'b0;
   logic port_quiet = 1'b0;
   logic axi_quiet = 1'b0;
-  logic checks_on = 1'b0;
+
+  // Until the first reset reaches a port, the port shows whatever its flops started with, so we
+  // judge each port group from the first cycle of its first idle window on.
+  logic beam_quiet = 1'b1;
+  logic port_checks_on = 1'b0;
+  logic axi_checks_on = 1'b0;
 
   function automatic int next_even(int n);
     return (n % 2 == 0) ? n + 2 : n + 1;
@@ -67,6 +72,9 @@ module dbf_top_tb;
       core_quiet = core_quiet_at(cycle);
       port_quiet = port_quiet_at(cycle);
       axi_quiet = core_quiet || ctl_quiet_at(cycle);
+      port_checks_on = port_checks_on || port_quiet;
+      axi_checks_on = axi_checks_on || axi_quiet;
+      beam_quiet = port_quiet || !port_checks_on;
       ctl_clk = (cycle % 2 == 0);
       core_clk = 1'b1;
       #(period_ns / 2.0);
@@ -170,7 +178,7 @@ module dbf_top_tb;
   dbf_axil_monitor u_axil_monitor (
     .clk     (ctl_clk),
     .cycle   (cycle),
-    .enable  (checks_on),
+    .enable  (axi_checks_on),
     .quiet   (axi_quiet),
     .awvalid (s_axil_awvalid),
     .awready (s_axil_awready),
@@ -208,7 +216,7 @@ module dbf_top_tb;
     .clk             (core_clk),
     .cycle           (cycle),
     .enable          (beam_enable),
-    .quiet           (port_quiet),
+    .quiet           (beam_quiet),
     .epoch           (beam_epoch),
     .compare_blocks  (compare_blocks),
     .steady_from     (steady_from),
@@ -386,7 +394,7 @@ module dbf_top_tb;
 
   // Port rules that hold in every run
   always @(posedge core_clk) begin
-    if (checks_on) begin
+    if (port_checks_on) begin
       if (port_quiet) begin
         for (int k = 0; k < 4; k++) begin
           if (s_tready[k]) begin
@@ -497,7 +505,7 @@ module dbf_top_tb;
       end
 
       // At most one beat every two cycles is never stalled
-      if (checks_on && pending && cycle - last_fast[k] > 16
+      if (port_checks_on && pending && cycle - last_fast[k] > 16
           && !(core_fall >= 0 && cycle > core_fall && (core_rise < core_fall || cycle <= core_rise + 7))) begin
         fail($sformatf("cycle %0d: s_axis_sa%0d_tready stalled beat %0d of a stream at one beat per 4 cycles",
                        cycle, k, next_beat[k]));
@@ -542,7 +550,7 @@ module dbf_top_tb;
     if (port_quiet) begin
       delay_open = 1'b0;
       dly_ready <= 1'b0;
-    end else if (checks_on) begin
+    end else if (port_checks_on) begin
       if (dly_valid && dly_ready) begin
         steps_accepted = steps_accepted + 1;
         delay_open = 1'b0;
@@ -1307,10 +1315,6 @@ module dbf_top_tb;
 
   // Reset at time 0 for the minimum length, both pins together
   task automatic power_up();
-    while (cycle < 2) begin
-      @(negedge core_clk);
-    end
-    checks_on = 1'b1;
     while (cycle < RESET_CYCLES) begin
       @(negedge core_clk);
     end
@@ -1782,12 +1786,6 @@ module dbf_top_tb;
       ctl_fall = -1;
       wait_cycles = 8 + next_random() % 40;
       repeat (wait_cycles) @(negedge core_clk);
-      fork
-        begin
-          wait (core_quiet);
-          checks_on = 1'b1;
-        end
-      join_none
       pulse_resets(1'b1, 1'b1, 0, ADDR_ID, data);
       if (data != ID_VALUE) begin
         fail($sformatf("ID reads 0x%08h after the first reset", data));
