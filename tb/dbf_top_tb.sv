@@ -455,7 +455,20 @@ module dbf_top_tb;
     return lag;
   endfunction
 
+  // Held bursts: from block 2 on, beats 20 to 39 of every block wait for beat 40 and then go
+  // back to back. Beats 40 to 44 meet the late products, which hold the overlap buffer's write
+  // port for 16 cycles, so the partitions' write buffers fill and tready has to fall at the
+  // last free word. Each block still ends on its cadence, so the case's timing is unchanged.
+  localparam int BURST_FIRST = 20;
+  localparam int BURST_RELEASE = 40;
+  logic bursts_on = 1'b0;
+
   function automatic int due_cycle(int k, int beat);
+    int position;
+    position = beat % BLOCK_BEATS;
+    if (bursts_on && beat >= 2 * BLOCK_BEATS && position >= BURST_FIRST && position < BURST_RELEASE) begin
+      return cadence_start + 4 * (beat - position + BURST_RELEASE) + stream_lag(k, beat);
+    end
     return cadence_start + 4 * beat + stream_lag(k, beat);
   endfunction
 
@@ -1494,6 +1507,7 @@ module dbf_top_tb;
       fail($sformatf("the backpressure case holds %0d blocks, the stalls need 48", expected_blocks));
     end
     configure();
+    bursts_on = 1'b1;
     start_traffic();
     follow_blocks(0, expected_blocks);
   endtask
