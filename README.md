@@ -18,7 +18,8 @@ model, constraints, and both levels placed. Open items are listed in `signoff/pe
 | --- | --- | --- | --- |
 | output block period (`bench_block_cycles`) | at most 256 cycles | 256 | `signoff run signoff/dbf_top.toml --only bench` |
 | bench on the RTL, against the reference model | every run passes | 12 of 12 runs pass, every beam beat bit-exact | same |
-| mutants caught (all modules, control logic) | 85%, 70% | 29 of 30 (97%), 17 of 20 (85%) | `signoff run signoff/dbf_top.toml --only mutants` |
+| mutants caught at the top (all modules, control logic) | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff run signoff/dbf_top.toml --only lock,design,bench,mutants` |
+| mutants caught in the partition (all modules, control logic) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run signoff/dbf_subarray.toml --only lock,design,bench,mutants`; runs/bench-starts-and-mutants.rst |
 | weights of a window in use by | F(n+7) | F(n+6) | specification schedule; `python3 model/schedule.py` |
 | loop convergence at MU_SHIFT 8 | converges | CMA cost 14 dB down by block 480 | `python3 model/convergence.py` |
 | partition cells | about 22,000 (66,000 at most synthesized) | 68,497 at the first synthesis | runs/trial-synthesis.rst |
