@@ -103,6 +103,17 @@ stimulus that the top cannot give.
      - ``frame_new`` feeds only the product window of ``spec_valid``, which the top leaves
        unconnected on all four partitions.
 
+The top's draw left four survivors, all in partition modules. Number 4 is the transform's
+-2^22 flag again, in ``u_xform.u_pair1`` of the top. Number 99 inverts bit 1 of the window
+position register of ``u_sa2``. As drawn, the register's hold path writes the inverted bit
+back, so it flips in each of the 255 cycles between frame starts and reads right again at the
+next start, while the first frame after a reset or a re-framing takes position 0 without
+reading it. A copy of the RTL with the same change passed ``workload``, ``core_reset`` and
+``resets`` with the traffic started on either cycle parity. Number 103 lets ``u_sa3`` read
+weights for a ramp outside the gap, where the multiply reads keep the address and the extra
+reads reach no unit. Number 107 lets ``u_sa1``'s transform accept ``in_first`` off its slot
+grid, and the schedule never raises it there.
+
 Weaknesses
 ----------
 
