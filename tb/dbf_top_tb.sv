@@ -456,9 +456,10 @@ module dbf_top_tb;
   endfunction
 
   // Held bursts: from block 2 on, beats 20 to 39 of every block wait for beat 40 and then go
-  // back to back. Beats 40 to 44 meet the late products, which hold the overlap buffer's write
-  // port for 16 cycles, so the partitions' write buffers fill and tready has to fall at the
-  // last free word. Each block still ends on its cadence, so the case's timing is unchanged.
+  // back to back. In every fourth block beats 40 to 44 meet the late products, which hold the
+  // overlap buffer's write port for 16 cycles, so the partitions' write buffers fill and tready
+  // has to fall at the last free word. Each block still ends on its cadence, so the case's
+  // timing is unchanged.
   localparam int BURST_FIRST = 20;
   localparam int BURST_RELEASE = 40;
   logic bursts_on = 1'b0;
