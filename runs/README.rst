@@ -14,6 +14,8 @@ trial-placement (top)         placement      -382     -9.05      not run not run
 top-rtl-timing (top)          placement      -64      -2.12      not run not run   not   45,142 cells
 weight-multiplier (partition) placement      +11.9    0          not run not run   not   51,600 cells
 top-slvt-recovery (top)       placement      -12.9    -0.07      not run not run   not   44,110 cells
+placement (partition)         placement      -30.6    -0.50      not run not run   not   51,585 cells
+placement (top)               placement      -9.1     -0.04      not run not run   not   44,155 cells
 first-route (partition)       GDS            -283     -37.0      pass    0         0     10,165 um2
 ============================= ============== ======== ========== ======= ========= ===== ============
 
@@ -22,5 +24,5 @@ every corner is judged alone; its DRC column is the router's own count.
 
 Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``top-rtl-timing.rst``,
 ``top-slvt-recovery.rst``, ``weight-multiplier.rst``,
-``first-route-subarray.rst`` and ``bench-starts-and-mutants.rst``. The bench and mutant figures
+``placement-both-levels.rst``, ``first-route-subarray.rst`` and ``bench-starts-and-mutants.rst``. The bench and mutant figures
 are in the README; they come from ``signoff run`` with ``--only lock,design,bench,mutants``.
