@@ -17,6 +17,7 @@ top-slvt-recovery (top)       placement      -12.9    -0.07      not run not run
 placement (partition)         placement      -30.6    -0.50      not run not run   not   51,585 cells
 placement (top)               placement      -9.1     -0.04      not run not run   not   44,155 cells
 first-route (partition)       GDS            -283     -37.0      pass    0         0     10,165 um2
+route (partition)             GDS            +5.3     0          +1.9 FF 0         0     9,329 um2
 ============================= ============== ======== ========== ======= ========= ===== ============
 
 The routed row is from ``signoff run`` on the final layout, where timing is extracted and
@@ -24,5 +25,5 @@ every corner is judged alone; its DRC column is the router's own count.
 
 Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``top-rtl-timing.rst``,
 ``top-slvt-recovery.rst``, ``weight-multiplier.rst``,
-``placement-both-levels.rst``, ``first-route-subarray.rst`` and ``bench-starts-and-mutants.rst``. The bench and mutant figures
+``placement-both-levels.rst``, ``first-route-subarray.rst``, ``route-subarray.rst`` and ``bench-starts-and-mutants.rst``. The bench and mutant figures
 are in the README; they come from ``signoff run`` with ``--only lock,design,bench,mutants``.

@@ -7,10 +7,11 @@ into one beam. The weights adapt to a constant-modulus error, and a slow outer l
 each subarray's learned delay to the front end. The block is built in ASAP7 at 1.12 GHz as a
 top level, `dbf_top`, with four instances of one hardened partition, `dbf_subarray`.
 
-![partition placement](runs/pictures/dbf_subarray_place.png)
+![routed partition](runs/pictures/dbf_subarray_route.png)
 
-**Status: not signed off.** This is the trial netlist: full-size RTL with its testbench and
-model, constraints, and both levels placed. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The partition is routed to GDS and its signoff run fails on slew,
+one clock pin, IR drop and the RTL comparison; the top is placed but not yet routed. Open
+items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,20 +20,22 @@ model, constraints, and both levels placed. Open items are listed in `signoff/pe
 | output block period (`bench_block_cycles`) | at most 256 cycles | 256 | `signoff run signoff/dbf_top.toml --only bench` |
 | bench on the RTL, against the reference model | every run passes | 12 of 12 runs pass, every beam beat bit-exact | same |
 | mutants caught at the top (all modules, control logic) | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff run signoff/dbf_top.toml --only lock,design,bench,mutants` |
-| mutants caught in the partition (all modules, control logic) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run signoff/dbf_subarray.toml --only lock,design,bench,mutants`; runs/bench-starts-and-mutants.rst |
+| mutants caught in the partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | runs/route-subarray.rst |
+| coverage of the partition's RTL (lines, branches) | 90% | 98.9%, 98.0% | runs/route-subarray.rst |
 | weights of a window in use by | F(n+7) | F(n+6) | specification schedule; `python3 model/schedule.py` |
 | loop convergence at MU_SHIFT 8 | converges | CMA cost 14 dB down by block 480 | `python3 model/convergence.py` |
-| partition cells | about 22,000 (66,000 at most synthesized) | 68,497 at the first synthesis | runs/trial-synthesis.rst |
-| top cells (own logic) | about 18,000 (54,000 at most) | 43,343 | runs/trial-synthesis.rst |
-| placed setup WNS at SS | no worse than -45 ps | partition -320 ps, top -64 ps | runs/trial-placement.rst, runs/top-rtl-timing.rst |
-| routed partition (`make cts-subarray grt-subarray route-subarray finish-subarray`) | signoff passes | setup -283 ps at SS, hold +3.7 ps at FF, DRC and LVS clean, skew 79 ps | runs/first-route-subarray.rst |
-| SLVT share | at most 28% | partition 21.6% at placement | runs/trial-placement.rst |
+| partition cells | about 22,000 (66,000 at most synthesized) | 50,996 synthesized | runs/route-subarray.rst |
+| top cells (own logic) | about 18,000 (54,000 at most) | 42,499 synthesized | runs/top-rtl-timing.rst |
+| placed setup WNS at SS | no worse than -45 ps | partition -30.6 ps, top -9.1 ps | runs/placement-both-levels.rst |
+| routed partition, setup at SS, hold at FF | 0 ps or better | +5.3 ps, +1.9 ps | runs/route-subarray.rst |
+| max transition | 120 ps | 77 pins over, worst 245 ps (partition) | runs/route-subarray.rst |
+| clock-net slew | 80 ps (signoff holds 60 ps at TT) | one pin at 121.9 ps, the rest within (partition) | runs/route-subarray.rst |
+| static IR drop in the partition | 0.5% of 2% | 0.74% | runs/route-subarray.rst |
+| partition utilization | 56% | 49.3% routed | runs/route-subarray.rst |
+| SLVT share | at most 28% | partition 4.3% routed, top 0.0% placed | runs/route-subarray.rst, runs/placement-both-levels.rst |
+| hold buffers | under 8% of cell area | partition 3.1% | runs/route-subarray.rst |
+| DRC, LVS of the partition | clean | clean | runs/route-subarray.rst |
 | early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci-early` |
-
-The cell counts and the partition's timing come from the first synthesis and placement,
-before the transform was reworked (28% fewer cells and its register paths met in a
-stand-alone run); they are the next things to measure again. The top's timing comes from a
-later placement with the reworked transform.
 
 ## Layout of the repository
 
@@ -61,7 +64,8 @@ packages among them if they are missing.
 
 This runs the model and schedule checks and the unit benches, `signoff run --only
 lock,design,bench,mutants` for the top and `--only lock,design,bench` for the partition, the
-partition through global placement with the flow checks, `signoff run --early` on both levels,
+partition through placement with the flow checks (without timing-driven global placement
+and SLVT recovery, which the checks do not depend on), `signoff run --early` on both levels,
 and the floorplan check. `make signoff` (outside CI) is the full build and sign-off. It ends with
 our own checks of the targets that `signoff` does not measure, which are described in Own
 sign-off checks (`doc/`), and `make check-bad-inputs` shows each of them failing on a bad input.
