@@ -94,12 +94,13 @@ clean-subarray:
 	$(ORFS_SUBARRAY) clean_all
 
 # Top
-# Its netlist needs only the partition's RTL; the rest of the flow needs the
-# partition's views.
+# Its netlist needs only the partition's RTL. Its database takes the abstract
+# of the partition's views as they stand, so the routed views must be written
+# first (routed-views-subarray); the placed views only let the top start early.
 netlist-top:
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
 
-synth-top: views-subarray
+synth-top:
 	$(ORFS_TOP) synth
 
 floorplan-top:

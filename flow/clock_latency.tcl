@@ -133,13 +133,35 @@ proc port_registers {clock} {
 
 # {unit {deviations}}: the iterm that moves for each port register, its own
 # clock pin or that of the gate above it
+# A gate can drive its registers through a subtree of its own, which put the
+# beam and delay port registers 44 to 82 ps after the mean. Such a register
+# moves with its gate.
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    if {![clock_buffer $inst]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
 proc port_units {clock mean {arrival arrival_max_rise}} {
   set units {}
   foreach pin [port_registers $clock] {
     set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      set iterm [[$driver getInst] findITerm CLK]
+    set gate [gate_above $iterm]
+    if {$gate ne "NULL"} {
+      set iterm $gate
     }
     dict lappend units $iterm [expr {[get_property $pin $arrival] - $mean}]
   }

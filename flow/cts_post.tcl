@@ -791,6 +791,7 @@ proc balance_port_registers {clock tolerance radius} {
   set moved 0
   set delayed 0
   set radius_dbu [expr {$radius * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set gate_radius_dbu [expr {$::env(CTS_GATE_RADIUS) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   dict for {unit deviations} $units {
     set deviation [average $deviations]
     if {abs($deviation) <= $tolerance} {
@@ -805,18 +806,30 @@ proc balance_port_registers {clock tolerance radius} {
     set driver [[$current getFirstOutput] getInst]
     set current_arrival [pin_latency [$driver getName]/Y]
     lassign [$unit getAvgXY] found x y
+    set reach $radius_dbu
+    if {[string match ICG* [[[$unit getInst] getMaster] getName]]} {
+      set reach $gate_radius_dbu
+    }
+    # A late unit with no earlier net in reach looks twice as far once: the
+    # chain-end register of a scan chain in the north channel above u_sa3
+    # stayed 50 ps late with no tree net within 30 um.
     set best NULL
     set best_deviation $deviation
-    foreach candidate $nets {
-      lassign $candidate net net_x net_y arrival
-      if {$net eq $current || abs($net_x - $x) + abs($net_y - $y) > $radius_dbu
-          || [dict get $loads [$net getName]] >= $::port_net_fanout} {
-        continue
+    foreach limit [list $reach [expr {2 * $reach}]] {
+      foreach candidate $nets {
+        lassign $candidate net net_x net_y arrival
+        if {$net eq $current || abs($net_x - $x) + abs($net_y - $y) > $limit
+            || [dict get $loads [$net getName]] >= $::port_net_fanout} {
+          continue
+        }
+        set predicted [expr {$deviation + $arrival - $current_arrival}]
+        if {abs($predicted) < abs($best_deviation) - $tolerance / 3.0} {
+          set best $net
+          set best_deviation $predicted
+        }
       }
-      set predicted [expr {$deviation + $arrival - $current_arrival}]
-      if {abs($predicted) < abs($best_deviation) - $tolerance / 3.0} {
-        set best $net
-        set best_deviation $predicted
+      if {$best ne "NULL" || $deviation < 0} {
+        break
       }
     }
     if {$best ne "NULL"} {
@@ -874,7 +887,11 @@ repair_timing_helper -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 # 110 ps of buffers against ctl_clk's 60 ps source latency window and the
 # derates.
 # Each register or block input that still misses the margin, with setup slack
-# to spare, gets the buffers it lacks right in front of it.
+# to spare, gets the buffers it lacks right in front of it. A buffer costs
+# about 2.6 times at SS what it gives at FF, so the setup slack must cover
+# three times the shortfall. Each round is legalized before the next one
+# measures: with one legalization at the end, u_sum/spec[1][11] got three
+# buffers and still read 23.7 ps short at FF afterwards.
 set mended 0
 set endpoints {}
 if {[env_var_exists_and_non_empty HOLD_MEND_CELL]} {
@@ -894,7 +911,7 @@ if {[env_var_exists_and_non_empty HOLD_MEND_CELL]} {
     }
   }
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set changed 0
   foreach name [lsort -unique $endpoints] {
     set pin [get_pins $name]
@@ -902,7 +919,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set short [expr {$::env(HOLD_SLACK_MARGIN) - [get_property $pin slack_min]}]
-    if {$short <= 0 || [get_property $pin slack_max] < 4 * $short} {
+    if {$short <= 0 || [get_property $pin slack_max] < 3 * $short} {
       continue
     }
     set count [expr {int(ceil($short / $::env(HOLD_MEND_STEP)))}]
@@ -918,6 +935,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$changed} {
     break
   }
+  detailed_placement
   estimate_parasitics -placement
 }
 if {[llength $endpoints]} {

@@ -122,6 +122,9 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # built (cts_post.tcl).
 export CTS_MATCHED_CLOCKS     = ctl_clk core_clk
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
+# Registers in the south channel further than this (um) from the top region move
+# towards it before the tree is built (cts_pre.tcl).
+export CTS_CHANNEL_REGISTER_REACH = 50
 # Each clock port drives a tree buffer beside it, not the wire to the root.
 export CTS_PORT_BUFFERS       = 1
 # Clock wires past 50 um get repeaters: a 135 um wire from a leaf to a
@@ -136,6 +139,9 @@ export CTS_BRANCH_TOLERANCE   = 30
 # are networks and are left out.
 export CTS_PORT_TOLERANCE     = 15
 export CTS_PORT_RADIUS        = 30
+# A gate moves with all of its registers, and the tree levels that are early
+# enough for it stand further apart.
+export CTS_GATE_RADIUS        = 100
 export CTS_PORT_FANOUT_LIMIT  = 64
 # Endpoints that repair_timing leaves short of the hold margin get buffers
 # of about 11 ps each at FF.
