@@ -152,10 +152,12 @@ export HOLD_MEND_STEP         = 10
 # With the platform's 25% of every layer held back, global routing of a trial
 # top ended with two overflows at the north edge's pins while using 15% of the
 # tracks. At 20% the real top still ended with 11, all where the north channel
-# above u_sa1 meets the top region, so the top holds back 10%. grt_pre.tcl
-# applies it. A few overflows left there go on to the detailed router, which
-# works on a finer grid, rather than stop the flow.
-export GRT_LAYER_ADJUSTMENT         = 0.10
+# above u_sa1 meets the top region, and at 10% the rebuilt top's incremental
+# routing after the slew repair stopped on one there (usage 26 of 25), so the
+# top holds back 8%. grt_pre.tcl applies it. A few overflows left after the
+# first routing go on to the detailed router, which works on a finer grid,
+# rather than stop the flow.
+export GRT_LAYER_ADJUSTMENT         = 0.08
 # After the stage's repair, slew is repaired again where legalization moved
 # repair buffers far (grt_post.tcl), at most this many rounds. Then the tree's
 # figures again on the global route's parasitics: block latencies, port
