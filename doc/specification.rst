@@ -460,10 +460,14 @@ The side channels hold no rows, since rows there would be too short for their ta
 cell can stand over a partition. Legalization therefore moves a repair buffer that lands in
 either place to the nearest free row, up to 77 um away, and the wire it was meant to split
 is left whole. After the global routing stage's own repair, slew is repaired again on the
-legalized placement, for at most three rounds (``flow/top/grt_post.tcl``). Global routing
-also closes M3 and M5 in the side channels and in the open strips along the partitions'
-edges (``flow/top/side_channels.tcl``), but on the top of ``runs/top-reroute.rst`` the
-wires that the repair rounds added along those channels still took M3.
+legalized placement, for at most three rounds (``flow/top/grt_post.tcl``). A wire that
+runs the length of a side channel must not take M3 or M5, where 160 um of wire reads up to
+200 ps of slew at SS, but M7 over the partitions, with a third of M3's resistance. The two
+channels between partitions, with the open strips along the partitions' edges, therefore
+get routing obstructions on M3, and on M5 between the grid's straps, which both routers and
+every later repair keep (``flow/top/side_channels.tcl``). The channels at the die's west
+and east edges only hold those layers back in global routing, since the wires from the west
+pins run along the west one.
 
 Power grid
 ----------
@@ -585,8 +589,18 @@ sides of the boundary and its budget counts from the registers' mean clock arriv
 partition whose registers are clocked apart from the top's would lose the difference on
 every boundary path, and signoff holds the registers on port paths close to the mean.
 After the tree is built, a register on a port path more than 15 ps from its clock's mean
-moves to a tree net within 30 um whose arrival brings it nearer. A register below a clock
-gate stays on its gate's branch, because any other net would drop the gate's enable.
+moves to a tree net within 30 um whose arrival brings it nearer, and a late one with no
+such net looks twice as far once. A register below a clock gate stays on its gate's
+branch, because any other net would drop the gate's enable. The gate moves instead, with
+all of its registers, to a net within 100 um. The beam and delay port registers hang below
+their gates through two BUFx12 levels of the gate's own subtree, and without the gate's
+move they ended up to 82 ps after the mean.
+
+The builder clocks every register, wherever it stands. Before the tree is built, a register
+that placement put in the south channel more than 50 um from the top region moves along the
+channel to that distance (``flow/cts_pre.tcl``). Further out, its only clock would be a
+wire straight over a partition from a north channel leaf, as for the stream enables of
+``u_sa0`` and ``u_sa1`` on the rebuilt top (``runs/top-rebuild.rst``).
 Transfers between ``core_clk`` and ``ctl_clk`` are synchronous and timed by STA, so an early
 ``ctl_clk`` tree would show as skew on every crossing.
 

@@ -28,6 +28,7 @@ top-port-skew (top)           global route  +0.14    0        +15.0 FF 0        
 eco-subarray (partition ECO)  GDS           +3.8     0        +4.6 FF  not read  0   153 touched
 top-outline (top)             GDS           -45.7    -0.17    -0.9 FF  0         0   6,757 um2
 top-reroute (top)             GDS           -23.0    -0.04    +2.5 FF  0         0   6,764 um2
+top-rebuild (top)             global route  +0.59    0        +15.0 FF 0         not not read
 ============================= ============= ======== ======== ======== ========= === ============
 
 The routed row is from ``signoff run`` on the final layout, where timing is extracted and
@@ -39,5 +40,5 @@ Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``top-rtl-timing.rst`
 ``top-scan.rst``, ``top-clock-tree-trials.rst``, ``partition-rework.rst``,
 ``route-top.rst``, ``top-power-grid.rst``, ``top-clock-balance.rst``,
 ``partition-outline.rst``, ``top-port-skew.rst``, ``eco-subarray.rst``,
-``top-outline.rst`` and ``top-reroute.rst``. The bench and mutant figures are in the
+``top-outline.rst``, ``top-reroute.rst`` and ``top-rebuild.rst``. The bench and mutant figures are in the
 README; they come from ``signoff run`` with ``--only lock,design,bench,mutants``.

@@ -1,0 +1,132 @@
+Top rebuilt on the routed views
+===============================
+
+The top of ``top-reroute.rst`` had the partition's placed abstract in its database and gated
+port registers moved off their gates, so it was built again from its floorplan. Its
+synthesized netlist was kept, since no input of synthesis had changed. The run used
+``make floorplan-top place-top``, then ``make cts-top``, ``make grt-top`` and ``make
+route-top`` on 8 threads, each stage started from the database of the one before. The
+tree and global routing were each run more than once, as below; the flow's files at the
+routed database are those of commit ``7e15341``.
+
+Stages
+------
+
+============== ========== ==================================================================
+stage          time       figures from the flow's own log
+============== ========== ==================================================================
+floorplan      2 min      the partition's abstract blocks from 0.997 um, as in its routed
+                          views
+placement      24 min     24 partition pins got a tie of their own; -40.3 ps at SS with
+                          ideal clocks; 14,303 of 14,440 SLVT cells back to LVT
+clock tree     17 min     third run: port registers within +20.8 ps at SS (ctl_clk
+                          +14.5 ps), hold +15.0 ps, setup +1.4 ps, clock-path slew 71.6 ps
+global route   42 min     second run: no overflow, 3 pins over the slew limit, setup
+                          +0.59 ps, hold +15.0 ps, clock-path slew 83.3 ps
+============== ========== ==================================================================
+
+Clock tree
+----------
+
+``flow/cts_post.tcl`` balances the registers on port paths by moving each one, or the gate
+above it, to a nearby tree net. Since ``top-reroute.rst`` a unit below a gate stays there,
+and the beam and delay port registers, which hang below their gates through a subtree of
+two BUFx12 levels, ended 44 to 82 ps late. A port register now finds the gate above its
+gate's subtree (``gate_above`` in ``flow/clock_latency.tcl``), and that gate moves with all
+of its registers, within ``CTS_GATE_RADIUS`` (100 um). A run of the tree stage on the last
+top's placement (flow variant ``gatefix``) brought core_clk's port registers from +82.4 ps
+to +14.6 ps at SS.
+
+On the new placement the first tree still left them at +83.0 ps, and hold at -80.2 ps::
+
+    [INFO FLW-0937] Clock tree: core_clk port registers 83, worst +83.1 ps from the mean before, +83.0 after
+    [INFO FLW-0943] Clock tree: clock-path slew worst 155.9 ps at wire18353/A, 2 pins over 80 ps
+
+The two registers of ``stream_enable[0]`` and ``[1]`` had been placed 135 um out along the
+south channel, under ``u_sa0``. The builder clocked them from a north channel leaf through
+five repeaters, the last of which drives 160 um of wire straight over the partition, and
+the late-branch step could only hang that chain higher, not move its last stretch.
+``flow/cts_pre.tcl`` now moves registers that stand in the south channel more than
+``CTS_CHANNEL_REGISTER_REACH`` (50 um) from the top region along the channel to that
+distance, before the tree is built. Their data wires run along the channel's rows, where
+repair can buffer them. Only those two moved.
+
+That run had ``SETUP_SLACK_MARGIN`` at 20 ps, to cover the 23 ps by which sign-off read the
+last top worse than the flow. The second tree, with the registers moved and the margin
+taken out again, still missed hold by 73.7 ps, so the margin was not the cause. Two faults
+of the hold mending in ``cts_post.tcl`` were:
+
+* ``u_csr/write_ready`` from ``s_axil_wvalid`` lacked 93 ps at FF and had 319 ps of setup
+  slack, under the four times the shortfall that mending asked for. A BUFx2 gives about
+  11.6 ps at FF and costs about 29 ps at SS, so three times is enough.
+* ``u_sum/spec[1][11]`` got three mending buffers and still read 23.7 ps short after the
+  legalization that followed them. Each round is now legalized before the next measures,
+  and there are four rounds.
+
+One chain-end register of a scan chain, ``u_bcast/err_data_3[17]``, was 50 ps late with no
+earlier tree net within 30 um; a late unit with no candidate now looks twice as far once.
+The third tree met its targets at the stage::
+
+    [INFO FLW-0946] Clock tree: 2 registers moved along the south channel towards the top region
+    [INFO FLW-0942] Clock tree: core_clk port registers 83, worst +20.8 ps from the mean at SS, +13.4 at FF
+    [INFO FLW-0942] Clock tree: ctl_clk port registers 78, worst +14.5 ps from the mean at SS, +9.0 at FF
+    [INFO FLW-0943] Clock tree: clock-path slew worst 71.6 ps at clkbuf_leaf_41_core_clk_regs/A, 0 pins over 80 ps
+
+``u_sa0``'s registers are clocked 18 ps after the top's (618.1 against 600.1 ps at SS),
+because the legalization after the partitions were balanced moved their delay buffers;
+the other three are within 4 ps.
+
+Global routing
+--------------
+
+``flow/top/side_channels.tcl`` now puts routing obstructions in the two channels between
+partitions, on M3 and on M5 between the grid's straps, in place of a global routing
+adjustment that the incremental routing of the slew repair did not keep. The channels at
+the die's edges keep the adjustment, since the west pins' wires run along the west one.
+
+The first global route held back 10% of each layer, as the last top did. Its first routing
+had no overflow, but the incremental routing after the stage's slew repair stopped the
+stage after 31 minutes on one overflow where the north channel meets the top region::
+
+    violation type: Horizontal congestion
+        comment: capacity:25 usage:26 overflow:1
+        bbox = (218.3100, 164.1600) - (218.8800, 164.7300) on Layer -
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The second held back 8% and passed. Repair found 1,042 slew violations after the first
+routing (26 minutes of ``repair_design``), and after legalization only 4 pins were left
+over the limit, against 17 on the last top, and 3 after the rounds of ``grt_post.tcl``::
+
+    [INFO FLW-0951] Global route: 3 pins over the slew limit after 3 repair rounds
+    [INFO FLW-0941] Global route: u_sa0/core_clk clocks its registers at 634.4 ps, the top's registers at 618.2 ps
+    [INFO FLW-0942] Global route: core_clk port registers 83, worst +22.3 ps from the mean at SS, +16.3 at FF
+    [INFO FLW-0942] Global route: ctl_clk port registers 78, worst +14.7 ps from the mean at SS, +9.0 at FF
+    [INFO FLW-0943] Global route: clock-path slew worst 83.3 ps at u_bcast/err_data_3[17]$_DFF_P_/CLK, 7 pins over 80 ps
+
+Clock-path slew rose from 71.6 ps on the placement estimate to 83.3 ps. Six of the seven
+pins are the inputs of the 17 leaf buffers that ``clkbuf_5_31_0_core_clk_regs`` drives in
+the top region, at 79 to 83 ps. The seventh is ``u_bcast/err_data_3[17]``, which the wider
+search hung 58 um from its new driver. Detailed routing was started on this global route
+all the same, since a new tree would have cost another hour before routing. The fix for
+the next tree is to split a tree net that drives that many leaves, and to keep the wider
+search within the clock wire length at which repeaters go in (``CTS_MAX_WIRE_LENGTH``).
+
+DRC of the last top
+-------------------
+
+While this top was built, ``signoff run --only drc`` ran on the GDS of ``top-reroute.rst``
+(4 threads, 76 minutes, from a scratch configuration under ``build/`` that points at that
+run's files)::
+
+    FAIL  drc          3 of 4 items passed, 4539 s
+            fail rule/M4.W.3: 3537 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...; stock blocks have none
+            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_32x46, fakeregfile_64x64
+            note: 393237 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Every one of the 3,537 markers lies inside a partition, over its SRAM columns, as on the
+first top (``top-power-grid.rst``). signoff draws the LEF pins of the SRAMs that the top
+itself places, and not those inside the partition's GDS, so the plates of the partition's
+grid vias on the SRAM supply bars stand alone there. A second run that also gave the two
+partition-only SRAMs their kit LEF under ``[[macro]]`` failed with the same 3,537 markers.
+No other rule failed. The item stays in ``signoff/pending`` as a fault of the command,
+with the partition's own drc (which passes on the same partition GDS) standing in.
