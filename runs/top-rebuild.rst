@@ -130,3 +130,27 @@ grid vias on the SRAM supply bars stand alone there. A second run that also gave
 partition-only SRAMs their kit LEF under ``[[macro]]`` failed with the same 3,537 markers.
 No other rule failed. The item stays in ``signoff/pending`` as a fault of the command,
 with the partition's own drc (which passes on the same partition GDS) standing in.
+
+Split tree nets (tried through global route)
+--------------------------------------------
+
+A flow variant (``treefix``) built the tree again on this placement with two changes to
+``flow/cts_post.tcl``: a tree net that drives more than ``CTS_NET_LOAD_LIMIT`` (10)
+buffers gets a second driver beside the first, which takes the eastern half of its loads,
+and a late unit's wider search stops at ``CTS_MAX_WIRE_LENGTH`` (50 um). A first version
+counted registers as loads as well and split 1,391 leaf nets, which put core_clk's port
+registers at +33.4 ps; counting buffers only, 15 nets were split. Run with ``make
+cts-top grt-top FLOW_VARIANT=treefix`` on 3 and 4 threads beside the detailed routing:
+
+==================================== ================== ==================
+figure at global route               this top           split tree nets
+==================================== ================== ==================
+clock-path slew, worst               83.3 ps (7 over)   70.4 ps (0 over)
+core_clk port registers, SS and FF   +22.3, +16.3 ps    +17.6, +12.4 ps
+ctl_clk port registers, SS and FF    +14.7, +9.0 ps     +17.8, +10.7 ps
+setup, hold (flow's estimate)        +0.59, +15.0 ps    +0.20, +15.0 ps
+pins over 120 ps after the rounds    3                  4
+overflow                             0                  0
+==================================== ================== ==================
+
+The change is in the flow from the commit after this run's routing; it was not routed here.
