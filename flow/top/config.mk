@@ -173,3 +173,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/top/unique_vias.tcl
