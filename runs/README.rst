@@ -28,7 +28,7 @@ top-port-skew (top)           global route  +0.14    0        +15.0 FF 0        
 eco-subarray (partition ECO)  GDS           +3.8     0        +4.6 FF  not read  0   153 touched
 top-outline (top)             GDS           -45.7    -0.17    -0.9 FF  0         0   6,757 um2
 top-reroute (top)             GDS           -23.0    -0.04    +2.5 FF  0         0   6,764 um2
-top-rebuild (top)             global route  +0.59    0        +15.0 FF 0         not not read
+top-rebuild (top)             GDS           -1.2     -0.001   -0.8 FF  0         0   6,752 um2
 ============================= ============= ======== ======== ======== ========= === ============
 
 The routed row is from ``signoff run`` on the final layout, where timing is extracted and

@@ -154,3 +154,92 @@ overflow                             0                  0
 ==================================== ================== ==================
 
 The change is in the flow from the commit after this run's routing; it was not routed here.
+
+Detailed routing and finish
+---------------------------
+
+``make route-top NUM_CORES=8`` took 2 h 44 min (20.9 GB at its peak). The router came down
+to 4 violations after its fifth pass, all again at the north-east corner of ``u_sa1``
+where the north channel meets the top region, and cleared them in a later pass::
+
+    Metal Spacing  inst:u_sa1 net:net21758  M4 (220.261, 162.760)
+    Short          inst:u_sa1 net:u_sum/_0215_  M6 (220.341, 161.664)
+    [INFO DRT-0199]   Number of violations = 0.
+
+``make finish-top`` wrote the GDS. The flow's own final report read setup at -1.24 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/dbf_top.toml -j 12 --record`` ran every check (38 minutes of drc on
+188 of the die's 936 windows)::
+
+    SIGNOFF FAIL dbf_top (not signed off): 20 passed; failed: gatesim, equiv, rtl, macros, lvs; open: drc, slack, clocks, electrical
+    OPEN  slack        setup/func/SS: -0.001238 ns, u_xform/u_twiddle0/sin_digits[13]$_DFF_P_/QN to u_xform/u_rotate0/im_carry[14]$_DFF_P_/D; 1 of 9987 endpoints miss
+                       hold/func/FF: -0.000774 ns, s_axis_sa0_tdata[14] to u_sa0/s_axis_tdata[14]; 5 of 9985 endpoints miss
+    OPEN  electrical   slew/func/SS: 1 pins over; worst scan_out[5] 0.1625 ns (at most 0.12)
+    OPEN  clocks       port_skew/func/SS/core_clk: 0.051974 ns (at most 0.04464), u_core_reset_sync/sync_stage1_n$_DFF_P_/CLK at 0.591, mean 0.539
+                       slew/func/TT: 74.891 ps (at most 60), u_bcast/err_data_3[17]$_DFF_P_/CLK; 1 of 4661 pins over
+    FAIL  lvs          gds/cells: 1 cells differ between the GDS and the database: dbf_subarray is not drawn as in its library
+    OPEN  drc          gds/cells: (the same); rule/M4.W.3: 3459 markers, all inside the partitions
+    PASS  ir           (drop 0.80% on VDD and 0.80% on VSS, at most 1.5%)
+
+equiv, rtl, gatesim and macros fail only because their pending rows no longer match a
+fault: the gated port registers keep their gates, the gate-level runs pass, and the
+database holds the routed views' abstract. Those rows are removed.
+
+============================== ======================= =======================
+figure                         last top                this top
+============================== ======================= =======================
+setup at SS                    -23.0 ps, 3 endpoints   -1.2 ps, 1 endpoint
+hold at FF                     +2.5 ps                 -0.8 ps, 5 endpoints
+port skew at SS, core_clk      46.9 ps (limit 44.6)    52.0 ps
+clock-pin slew at TT           passed                  74.9 ps (limit 60)
+pins over 120 ps at SS         4, worst 449.3 ps       1, 162.5 ps (a port)
+registers against the RTL      66 differ              all match
+static drop VDD, VSS           1.03%, 0.80%            0.80%, 0.80%
+router violations              0                       0
+============================== ======================= =======================
+
+The slew misses along the side channels are gone; the one pin left is the port
+``scan_out[5]``, whose last driver stands far from the west edge. The port skew is the
+first stage of the core reset synchronizer, a register on the path from ``core_rst_n``,
+52 ps after the mean; the tree stage had it at +21.5 ps, as the partitions' late leaf in
+the north channel above ``u_sa0``. The clock-pin slew is the chain-end register that the
+wider search hung 58 um from its new driver. The hold misses are the sample inputs into
+``u_sa0``, 0.8 ps short, with 0 ps of hold budget at the port.
+
+LVS and the drc item ``gds/cells`` found the partition's cell changed inside the top's
+GDS. The router and pdngen name a generated via by its parameters, and
+``VIA56_1_2_66_58`` has an M6 enclosure of 48 nm in the top's DEF and 34 nm in the
+partition's. The GDS merge joins cells of one name, so four vias inside each partition
+took the larger shape, which a comparison of the two GDS files shows (four extra M6 boxes
+in ``dbf_subarray``, none on any other layer). ``flow/top/unique_vias.tcl`` now gives the
+top's own vias the design's name in front, in the final DEF that the merge reads (18 vias
+on this top).
+
+The M4.W.3 markers are those of the last top's drc above, all inside the partitions.
+
+Own checks
+----------
+
+``make check-slvt check-hold-buffers check-channels check-clock-slew check-utilization
+check-clock-skew check-flat-timing check-ir`` on this top and the signed-off partition::
+
+    SLVT share dbf_top: 1.3% of 51269 standard cells (LVT 28565, RVT 22063, SLVT 641), limit 28%
+    hold buffers dbf_top: 3.14% of 6752 um2 of standard cells (2901 buffers, 211.8 um2; ...), limit 8%
+    channels dbf_top: widest 8.00 um, 0 of 14 channels over the limit of 8 um
+    clock slew dbf_top func slow: worst 79.2 ps at u_bcast/err_data_3[17]$_DFF_P_/CLK, 0 of 6703 pins over the limit of 80 ps
+    clock slew dbf_top func fast: worst 74.1 ps at u_bcast/err_data_3[17]$_DFF_P_/CLK, 0 of 6703 pins over the limit of 80 ps
+    ir sum VDD: dbf_subarray 0.245% + dbf_top 0.801% = 1.046% of the supply, limit 2%: pass
+    ir sum VSS: dbf_subarray 0.309% + dbf_top 0.804% = 1.113% of the supply, limit 2%: pass
+    flat timing func slow: setup WNS -24.0 ps over 4 partition instances, limit 0
+    flat timing func slow: hold WHS 16.8 ps over 4 partition instances, limit 0
+
+Flat timing's worst setup path is ``scan_in[6]`` into the first scan register of
+``u_sa3``, in the functional mode, where the scan ports have an 89 ps budget: the path
+crosses the die from the west edge through 14 buffers. Signoff's run on the partition's
+views did not flag it.
+
+``make scan-top`` on the routed top shifted a pattern through all 11 chains with 0 wrong
+bits (8 chains through the partitions, 2 on core_clk and 1 on ctl_clk at the top).
