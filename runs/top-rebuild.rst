@@ -216,7 +216,12 @@ partition's. The GDS merge joins cells of one name, so four vias inside each par
 took the larger shape, which a comparison of the two GDS files shows (four extra M6 boxes
 in ``dbf_subarray``, none on any other layer). ``flow/top/unique_vias.tcl`` now gives the
 top's own vias the design's name in front, in the final DEF that the merge reads (18 vias
-on this top).
+on this top). ``make finish-top`` wrote the GDS again with it, and the shapes of
+``dbf_subarray`` on M4, M5 and M6 in the top's GDS then equal those of the partition's GDS.
+``signoff run --only lvs,drc`` on that GDS (``build/signoff/top_D_lvs``)::
+
+    PASS  lvs          7 of 7 items passed, 818 s
+            note: traced to their pins, and not checked inside: dbf_subarray
 
 The M4.W.3 markers are those of the last top's drc above, all inside the partitions.
 
@@ -236,10 +241,24 @@ check-clock-skew check-flat-timing check-ir`` on this top and the signed-off par
     flat timing func slow: setup WNS -24.0 ps over 4 partition instances, limit 0
     flat timing func slow: hold WHS 16.8 ps over 4 partition instances, limit 0
 
+    flat timing shift slow: setup WNS 828.3 ps, hold WHS 3.7 ps: pass
+    flat timing func fast: hold WHS -5.7 ps over 4 partition instances, limit 0
+    flat timing shift fast: hold WHS -25.4 ps over 4 partition instances, limit 0
+
 Flat timing's worst setup path is ``scan_in[6]`` into the first scan register of
 ``u_sa3``, in the functional mode, where the scan ports have an 89 ps budget: the path
 crosses the die from the west edge through 14 buffers. Signoff's run on the partition's
-views did not flag it.
+views did not flag it. The hold misses at FF are the sample inputs into ``u_sa0``
+(``s_axis_sa0_tdata[14]`` to ``u_sa0/tdata_q[14]`` and its neighbours), the endpoints of
+signoff's own 0.8 ps miss, 5.7 ps short in the functional mode and 25.4 ps in shift. Their
+capture clock is late: ``u_sa0`` clocks its registers 16 ps after the top's at global route
+(634.4 against 618.2 ps), because the legalization that followed the partitions' balance
+moved its delay buffers, and the tree stage balances the partitions only before that
+legalization. Why shift reads 20 ps worse than the functional mode was not looked into.
 
 ``make scan-top`` on the routed top shifted a pattern through all 11 chains with 0 wrong
 bits (8 chains through the partitions, 2 on core_clk and 1 on ctl_clk at the top).
+
+``make check-bad-inputs`` ran again on this top: each of our twelve checks failed on its bad
+input, the utilization and scan checks among them, which could not run while the top had no
+routed database.

@@ -19,9 +19,9 @@ Its signoff run passes 20 checks, among them equivalence, the RTL comparison, th
 gate-level runs, macros, routing, drop and power. It misses setup by 1.2 ps at one
 endpoint, hold at FF by 0.8 ps on five sample inputs of `u_sa0`, slew on one scan output
 port (162.5 ps), port skew by 7.4 ps (the core reset synchronizer) and clock-pin slew at TT
-on one register (74.9 ps against 60 ps). LVS and drc found the partition's cell changed
+on one register (74.9 ps against 60 ps). LVS first found the partition's cell changed
 inside the top's GDS, where the merge had joined a top via with a partition via of the same
-name; the flow now renames the top's vias (see the record for the rerun). drc otherwise
+name; the flow now renames the top's vias, and LVS passes on the GDS written again. drc
 fails only on M4 plates inside the partitions, which signoff does not cover with the SRAMs'
 pins there, a fault of the command. Flat timing misses setup by 24.0 ps on a scan input into
 `u_sa3`. The top's ECO has not run. Open items are listed in `signoff/pending`.
@@ -54,7 +54,7 @@ test, stated in the commit.
 | partition utilization | 56% | 56.5% routed | runs/partition-outline.rst |
 | SLVT share | at most 28% | partition 6.1%; top 1.3% | `make check-slvt` |
 | hold buffers | under 8% of cell area | partition 2.98%; top 3.14% | `make check-hold-buffers` |
-| DRC, LVS | clean | partition clean; top: LVS clean, DRC not run | runs/partition-outline.rst, runs/top-reroute.rst |
+| DRC, LVS | clean | partition clean; top: LVS clean, drc fails only M4.W.3 inside the partitions (signoff does not draw their SRAMs' pins; listed in `signoff/pending`) | runs/partition-outline.rst, runs/top-rebuild.rst |
 | scan shift through every chain at 100 MHz | every bit | 11 of 11 top chains, 8 of them through the partitions, on the routed top | `make scan-top`, runs/top-rebuild.rst |
 | early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci` |
 
