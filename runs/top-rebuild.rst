@@ -7,7 +7,8 @@ synthesized netlist was kept, since no input of synthesis had changed. The run u
 ``make floorplan-top place-top``, then ``make cts-top``, ``make grt-top`` and ``make
 route-top`` on 8 threads, each stage started from the database of the one before. The
 tree and global routing were each run more than once, as below; the flow's files at the
-routed database are those of commit ``7e15341``.
+routed database are those of commit ``7e15341``, and its GDS was written again at
+``468b41f``, which renames the top's vias.
 
 Stages
 ------
