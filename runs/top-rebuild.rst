@@ -223,6 +223,11 @@ on this top). ``make finish-top`` wrote the GDS again with it, and the shapes of
 
     PASS  lvs          7 of 7 items passed, 818 s
             note: traced to their pins, and not checked inside: dbf_subarray
+    OPEN  drc          3 of 4 items passed, 1690 s
+            fail rule/M4.W.3: 3459 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...; stock blocks have none
+
+The drc item ``gds/cells`` passes there too. All 3,459 M4.W.3 markers lie inside the
+partitions, as on the last top.
 
 The M4.W.3 markers are those of the last top's drc above, all inside the partitions.
 
