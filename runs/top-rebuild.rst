@@ -25,7 +25,7 @@ clock tree     17 min     third run: port registers within +20.8 ps at SS (ctl_c
 global route   42 min     second run: no overflow, 3 pins over the slew limit, setup
                           +0.59 ps, hold +15.0 ps, clock-path slew 83.3 ps
 detailed route 164 min    0 violations; 8 threads, 20.9 GB
-finish         10 min     setup -1.24 ps in the flow's final report
+finish         8 min      setup -1.24 ps in the flow's final report
 ============== ========== ==================================================================
 
 Clock tree
