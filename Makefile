@@ -118,8 +118,12 @@ grt-top:
 route-top:
 	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The routed top is repaired once more on its own extraction, in place of the
+# flow's fill step, which has no metal fill to add in this kit.
 finish-top:
-	$(ORFS_TOP) do-finish do-gds
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/route_extract.tcl RUN_LOG_NAME_STEM=6_0_route_extract
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair
+	$(ORFS_TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
 # Supply bumps for the top's drop analysis, from its floorplan
 bumps-top:
@@ -242,7 +246,8 @@ signoff:
 	echo "make signoff: all checks passed"
 
 gds-top:
-	$(ORFS_TOP) finish
+	$(ORFS_TOP) route
+	$(MAKE) --no-print-directory finish-top
 
 signoff-subarray:
 	signoff run signoff/dbf_subarray.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dbf_subarray

@@ -469,6 +469,28 @@ every later repair keep (``flow/top/side_channels.tcl``). The channels at the di
 and east edges only hold those layers back in global routing, since the wires from the west
 pins run along the west one.
 
+Routing moves clock arrivals and slews away from the global route's estimate, so the routed
+top is repaired once more on its own extraction before its final report
+(``flow/top/route_repair.tcl``, in place of the flow's fill step, which adds no metal fill
+in this kit). The extraction runs in a session of its own (``flow/top/route_extract.tcl``),
+because it rewrites the wires that it reads. The repair then works in this order:
+
+#. Slew, capacitance and fanout, with 10% margin, and output ports still over the limit get
+   repeaters at most 50 um apart on the line from their driver. Repair judges a changed net
+   by its placement estimate, which had put ``scan_out[5]``'s last 106 um under the limit.
+#. Registers on port paths more than 25 ps from their clock's mean arrival at SS move to
+   the tree net within 30 um, or once within 60 um, that brings them nearest the mean.
+#. Clock pins of registers, gates and SRAMs over 60 ps at SS get a BUFx12 of their own beside
+   their driver. Signoff holds clock pins to 60 ps at TT, and a long wire's slew changes
+   little between the corners.
+#. Hold to a 5 ps margin and setup to a 10 ps margin. Meanwhile the partitions' clock pins
+   carry 55 ps of setup uncertainty and the sample inputs a minimum input delay of -35 ps,
+   because flat timing reads the partitions' boundary paths up to 26 ps worse for setup
+   and 25 ps worse for hold than their timing views do.
+#. The changed cells are legalized within 10 um while every other cell stays, the changed
+   nets are routed again through incremental global and detailed routing, and the fill goes
+   back in.
+
 Power grid
 ----------
 
@@ -636,8 +658,9 @@ and the two lengths within four flops of each other.
 10                        top chain                        ``ctl_clk``
 ========================= ================================ ============
 
-The three top chains are being added to the top's flow. Its flops are already swapped and
-their scan enables wired, but the chains are not yet stitched.
+The top's own flops form three more chains, two on ``core_clk`` and one on ``ctl_clk``,
+stitched by the same script after the top's global placement (``SCAN_CHAINS`` in the top's
+configuration).
 
 The flow leaves ``scan_en`` free, so that placement and repair also see the shift paths. It
 changes only around shift, so its paths take eight ``core_clk`` cycles for setup and keep

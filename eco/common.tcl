@@ -122,27 +122,32 @@ proc eco_measure {} {
       }
     }
     dict set figures hold_misses_$corner $count
-    set path [find_timing_paths -path_delay min -corner $corner]
-    if {$path eq ""} {
-      error "no hold path at corner $corner"
-    }
-    dict set figures hold_worst_$corner [get_property $path slack]
+    dict set figures hold_worst_$corner [worst_path_slack min $corner]
   }
-  set path [find_timing_paths -path_delay max -corner [lindex $::env(CORNERS) 0]]
-  if {$path eq ""} {
-    error "no setup path at corner [lindex $::env(CORNERS) 0]"
-  }
-  dict set figures setup_worst [get_property $path slack]
+  dict set figures setup_worst [worst_path_slack max [lindex $::env(CORNERS) 0]]
   return $figures
 }
 
-proc eco_print_figures {when figures} {
+# Worst slack over the path groups, which give one path each
+proc worst_path_slack {delay corner} {
+  set paths [find_timing_paths -path_delay $delay -corner $corner]
+  if {![llength $paths]} {
+    error "no $delay path at corner $corner"
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc eco_print_figures {when figures {stage ECO}} {
   foreach corner $::env(CORNERS) {
-    utl::report [format "ECO %s, %s: %d pins over the slew limit (worst %.1f ps), %d hold misses (worst slack %.1f ps)" \
-      $when $corner [dict get $figures slew_pins_$corner] [dict get $figures slew_worst_$corner] \
+    utl::report [format "%s %s, %s: %d pins over the slew limit (worst %.1f ps), %d hold misses (worst slack %.1f ps)" \
+      $stage $when $corner [dict get $figures slew_pins_$corner] [dict get $figures slew_worst_$corner] \
       [dict get $figures hold_misses_$corner] [dict get $figures hold_worst_$corner]]
   }
-  utl::report [format "ECO %s: setup slack %.1f ps at %s" $when [dict get $figures setup_worst] [lindex $::env(CORNERS) 0]]
+  utl::report [format "%s %s: setup slack %.1f ps at %s" $stage $when [dict get $figures setup_worst] [lindex $::env(CORNERS) 0]]
 }
 
 # Instances that are new, or have another master or place than in the snapshot

@@ -171,6 +171,32 @@ export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_repo
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Repair after routing
+# Routing moves clock arrivals and slews away from the global route's
+# estimate, so the routed top is repaired once more on its own extraction
+# (route_repair.tcl). Clock pins over 60 ps at SS get a tree buffer beside
+# them, since sign-off holds them to 60 ps at TT and a wire's slew changes
+# little between the corners. Port registers more than 25 ps from the mean
+# move to a tree net within 30 um. The partitions' clock pins get 30 ps more
+# setup uncertainty and the sample inputs 35 ps less minimum input delay
+# while timing is repaired, for the flat timing's reading of the partition
+# boundary (route_repair.tcl gives the cases).
+export ROUTE_REPAIR_CLOCK_SLEW               = 60
+export ROUTE_REPAIR_PORT_TOLERANCE           = 25
+export ROUTE_REPAIR_PORT_RADIUS              = 30
+export ROUTE_REPAIR_PORT_FANOUT              = 20
+export ROUTE_REPAIR_PARTITION_SETUP_UNCERTAINTY = 55
+export ROUTE_REPAIR_STREAM_HOLD_MARGIN       = 35
+export ROUTE_REPAIR_SLEW_MARGIN              = 10
+# Output ports over the slew limit get repeaters along the line from their
+# driver, at most this far apart (um).
+export ROUTE_REPAIR_PORT_REPEATER            = BUFx6f_ASAP7_75t_L
+export ROUTE_REPAIR_PORT_REPEATER_SPACING    = 50
+export ROUTE_REPAIR_HOLD_MARGIN              = 5
+export ROUTE_REPAIR_SETUP_MARGIN             = 10
+export ROUTE_REPAIR_ROOM                     = 2
+export ROUTE_REPAIR_MAX_DISPLACEMENT         = 10
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/top/unique_vias.tcl

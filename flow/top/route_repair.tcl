@@ -1,0 +1,293 @@
+# Repair of the routed top on its own extracted parasitics
+
+source [file join [file dirname [info script]] .. .. eco common.tcl]
+source [file join [file dirname [info script]] .. clock_latency.tcl]
+
+# Load
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db [need_file $::env(RESULTS_DIR)/5_route.odb]
+set ::clock_tree_built 1
+read_sdc [need_file [need_env CONSTRAINTS_SDC]]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Parasitics
+# Placement estimates stand for the nets that the repair changes until they
+# are routed; the routed top's extraction (route_extract.tcl) replaces them on
+# every routed net.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [need_file $::env(RESULTS_DIR)/5_route.spef]
+}
+
+# The SRAMs keep the tree stage's hold margin at their clock pins.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in [env_var_or_empty CTS_TREE_BLOCKS]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set lib_pins [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
+    if {[llength $lib_pins] && [get_property [lindex $lib_pins 0] is_clock] && [$iterm getNet] ne "NULL"} {
+      set_clock_uncertainty -hold $::env(MACRO_HOLD_MARGIN) [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+
+# Clock pins of registers, gates and macros over a slew at the slow corner,
+# by net
+proc clock_slew_over {limit} {
+  set over [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $over
+}
+
+proc report_figures {when} {
+  eco_print_figures $when [eco_measure] "Route repair"
+  report_clock_figures "Route repair, $when"
+}
+
+report_figures before
+set before [eco_snapshot]
+set connections [eco_connections]
+
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+source [file join [file dirname [info script]] side_channels.tcl]
+global_route -start_incremental
+
+# Slew, capacitance and fanout
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
+set ::eco_kept_masters {}
+utl::info FLW 964 "Route repair: [eco_size_up_drivers] drivers sized up on the extracted parasitics"
+
+# Output ports over the slew limit
+# repair_design judges a changed net by its placement estimate, which put
+# scan_out[5]'s last 106 um from a BUFx16f under the limit; routed, it read
+# 162.5 ps at the port. Such a port gets repeaters at most this far apart on
+# the line from its driver, the last one beside the port.
+set port_repeaters 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_ports [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^\s*(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $line -> name slew]
+      && [llength [get_ports -quiet $name]] && [get_property [get_ports $name] direction] eq "output"} {
+    dict set slow_ports $name $slew
+  }
+}
+dict for {name slew} $slow_ports {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set driver [[$bterm getNet] getFirstOutput]
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set length [ord::dbu_to_microns [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]]
+  set count [expr {int(ceil($length / $::env(ROUTE_REPAIR_PORT_REPEATER_SPACING)))}]
+  # Each repeater goes in between the driver and the one before it.
+  for {set i 0} {$i < $count} {incr i} {
+    set share [expr {double($i) / $count}]
+    set x [ord::dbu_to_microns [expr {round($port_x + ($driver_x - $port_x) * $share)}]]
+    set y [ord::dbu_to_microns [expr {round($port_y + ($driver_y - $port_y) * $share)}]]
+    insert_buffer -buffer_cell $::env(ROUTE_REPAIR_PORT_REPEATER) -net [get_nets [[$driver getNet] getName]] \
+      -location [list $x $y] -buffer_name port_repeater_[incr port_repeaters] -net_name port_repeater_net_$port_repeaters
+  }
+  utl::info FLW 969 [format "Route repair: %s at %s ps gets %d repeaters over %.0f um" $name $slew $count $length]
+}
+
+# Registers on port paths
+# Port budgets count from the mean arrival of a clock's registers. Routing
+# moved the core reset synchronizer's clock 30 ps later than global routing
+# had it, 52 ps after the mean against a limit of 44.6. A register or gate on
+# a port path that is off by more than the tolerance at SS moves to the tree
+# net within reach whose arrival brings it nearest the mean. Loads below a
+# clock gate stay on their gate's branch.
+set moved_units 0
+foreach clock [all_clocks] {
+  set clock [get_full_name $clock]
+  set port_name [get_full_name [get_property [get_clocks $clock] sources]]
+  set mean [mean_register_latency $clock]
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![clock_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [clock_port $net] ne $port_name} {
+      continue
+    }
+    set block_load 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+    }
+    if {!$block_load && [llength [$net getITerms]] <= $::env(ROUTE_REPAIR_PORT_FANOUT)} {
+      lassign [$inst getLocation] net_x net_y
+      lappend nets [list $net $net_x $net_y [pin_latency [$inst getName]/Y]]
+    }
+  }
+  set reach [ord::microns_to_dbu $::env(ROUTE_REPAIR_PORT_RADIUS)]
+  dict for {unit deviations} [port_units $clock $mean] {
+    set deviation [average $deviations]
+    set current [$unit getNet]
+    if {abs($deviation) <= $::env(ROUTE_REPAIR_PORT_TOLERANCE) || [clock_port $current] ne $port_name} {
+      continue
+    }
+    set current_arrival [pin_latency [[[$current getFirstOutput] getInst] getName]/Y]
+    lassign [$unit getAvgXY] found x y
+    # The search reaches twice as far once if nothing in reach brings the
+    # unit within the tolerance. A long wire that this leaves gets its own
+    # buffer in the clock-pin slew step below.
+    set best NULL
+    set best_deviation $deviation
+    foreach limit [list $reach [expr {2 * $reach}]] {
+      foreach candidate $nets {
+        lassign $candidate net net_x net_y arrival
+        if {$net eq $current || abs($net_x - $x) + abs($net_y - $y) > $limit} {
+          continue
+        }
+        set predicted [expr {$deviation + $arrival - $current_arrival}]
+        if {abs($predicted) < abs($best_deviation)} {
+          set best $net
+          set best_deviation $predicted
+        }
+      }
+      if {abs($best_deviation) <= $::env(ROUTE_REPAIR_PORT_TOLERANCE)} {
+        break
+      }
+    }
+    if {$best eq "NULL"} {
+      utl::warn FLW 962 [format "Route repair: %s stays %+.1f ps from the %s mean, no tree net in reach is nearer" \
+        [iterm_name $unit] $deviation $clock]
+      continue
+    }
+    utl::info FLW 963 [format "Route repair: %s moves from %s to %s, %+.1f ps from the %s mean, %+.1f predicted" \
+      [iterm_name $unit] [$current getName] [$best getName] $deviation $clock $best_deviation]
+    $unit disconnect
+    $unit connect $best
+    incr moved_units
+  }
+}
+
+# The moved units' nets are estimated again before their clock-pin slew is
+# read. A repair command does that; the estimator stops with EST-0104 if the
+# database changes before the first one.
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
+
+# Clock-pin slew
+# Sign-off holds clock pins to 60 ps at the typical corner, and a pin at the
+# end of a long leaf wire reads nearly as much there as at SS, since the wire
+# sets its slew. The port register step of the tree hung u_bcast/err_data_3[17]
+# 58 um from an early BUFx4f, which left it at 79.2 ps at SS and 74.9 ps at TT.
+# Pins over the limit at SS get a tree buffer of their own beside their
+# driver, which drives their wire harder and moves their arrival little.
+# Partition clock pins are left alone, since their latency is balanced
+# against the top's registers.
+set clock_buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+set clock_buffers 0
+dict for {net_name pins} [clock_slew_over $::env(ROUTE_REPAIR_CLOCK_SLEW)] {
+  set loads {}
+  foreach pin $pins {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      utl::warn FLW 960 "Route repair: [get_full_name $pin] is over $::env(ROUTE_REPAIR_CLOCK_SLEW) ps and stays"
+      continue
+    }
+    lappend loads $pin
+  }
+  set driver [[ord::get_db_block] findNet $net_name]
+  if {![llength $loads] || $driver eq "NULL" || [$driver getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [[[$driver getFirstOutput] getInst] getLocation] x y
+  incr clock_buffers
+  # insert_buffer appends a number to the names that it is given.
+  set buffer [get_full_name [insert_buffer -buffer_cell $clock_buffer_cell -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_route_$clock_buffers -net_name clknet_route_$clock_buffers]]
+  [[[[ord::get_db_block] findInst $buffer] findITerm Y] getNet] setSigType CLOCK
+  utl::info FLW 961 "Route repair: [llength $loads] clock pins of $net_name behind $buffer"
+}
+
+# Timing
+# Flat timing reads the partitions' boundary paths worse than their timing
+# views: setup by up to 26 ps (scan_in[6] to u_sa3's first scan register),
+# and hold on the sample inputs by 5 ps in func and 25 ps in shift, where the
+# mean arrival of every register, the partitions' included, lies 20 ps
+# earlier. So the repair gives the partitions' clock pins more setup
+# uncertainty and the sample inputs a lower minimum input delay. Both are
+# taken back before the figures after the repair.
+set partition_clock_pins {}
+foreach iterm [block_clock_pins] {
+  lappend partition_clock_pins [get_pins [iterm_name $iterm]]
+}
+set stream_inputs [get_ports {s_axis_sa*_tdata* s_axis_sa*_tvalid s_axis_sa*_tuser}]
+set_clock_uncertainty -setup $::env(ROUTE_REPAIR_PARTITION_SETUP_UNCERTAINTY) $partition_clock_pins
+set_input_delay {*}[at_mean_arrival core_clk] -min -$::env(ROUTE_REPAIR_STREAM_HOLD_MARGIN) $stream_inputs
+report_figures "with the repair's margins"
+
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+
+# The constraints' own figures again: the clock's uncertainty and 0 ps.
+# unset_clock_uncertainty stops on an error of its own here, so the pins get
+# the clock's figure from the constraints.
+set file [open $::env(CONSTRAINTS_SDC)]
+set constraints [read $file]
+close $file
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks core_clk\]} $constraints -> clock_uncertainty]} {
+  error "no setup uncertainty of core_clk in $::env(CONSTRAINTS_SDC)"
+}
+set_clock_uncertainty -setup $clock_uncertainty $partition_clock_pins
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $stream_inputs
+
+# Place
+set changed [eco_touched $before]
+set room $::env(ROUTE_REPAIR_ROOM)
+utl::info FLW 965 "Route repair: [llength $changed] cells added or changed, [eco_make_room $changed $room] fill cells removed around them"
+while {[catch {eco_place $changed $::env(ROUTE_REPAIR_MAX_DISPLACEMENT)} message]} {
+  if {$room >= $::env(ROUTE_REPAIR_MAX_DISPLACEMENT)} {
+    error $message
+  }
+  set room [expr {min(3 * $room, $::env(ROUTE_REPAIR_MAX_DISPLACEMENT))}]
+  utl::info FLW 966 "Route repair: placement failed, [eco_make_room $changed $room] more fill cells removed within $room um"
+}
+
+# Route
+# New cells join the supply nets before routing, so that the router sees
+# their rail pins on VDD and VSS.
+global_connect
+set touched [eco_touched $before]
+utl::info FLW 967 "Route repair: [eco_destroy_wires [eco_changed_nets $connections $touched]] nets to route again, around [llength $touched] touched cells"
+global_route -end_incremental
+eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/route_repair_drc.rpt -verbose 1]
+if {![design_is_routed]} {
+  error "the route repair leaves unrouted nets"
+}
+
+# Fill
+filler_placement -prefix ROUTE_REPAIR_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The database is written before extraction, which drops the router's patches.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Figures on the extracted layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
+}
+report_figures after
+utl::info FLW 968 [format "Route repair: %d cells added or changed, %d clock buffers added, %d port register units moved" \
+  [llength $touched] $clock_buffers $moved_units]
