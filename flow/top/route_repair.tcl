@@ -235,7 +235,17 @@ set_input_delay {*}[at_mean_arrival core_clk] -min -$::env(ROUTE_REPAIR_STREAM_H
 report_figures "with the repair's margins"
 
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+# Buffering on the routed top can stop with GRT-0703 (no routing segment at a
+# pin), as it did on the tree-split top's scan_in[7] wire to u_sa3. Repair
+# then goes on without buffering.
+set setup_arguments [list -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)]
+if {[catch {repair_timing -setup {*}$setup_arguments} message]} {
+  if {![string match *GRT-0703* $message]} {
+    error $message
+  }
+  utl::warn FLW 970 "Route repair: setup repair stopped with GRT-0703, again without buffering"
+  repair_timing -setup {*}$setup_arguments -skip_buffering
+}
 
 # The constraints' own figures again: the clock's uncertainty and 0 ps.
 # unset_clock_uncertainty stops on an error of its own here, so the pins get
