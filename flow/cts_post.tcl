@@ -118,56 +118,6 @@ foreach port $clock_ports {
   }
 }
 
-# Tree nets that drive many leaves
-# The builder hung 17 leaf buffers on one net in the top region, whose inputs
-# read 79 to 83 ps of slew at global route. A second buffer beside the driver
-# takes the eastern half of such a net's loads.
-proc split_wide_nets {limit} {
-  set block [ord::get_db_block]
-  set split 0
-  foreach inst [$block getInsts] {
-    if {![clock_buffer $inst]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set loads {}
-    set buffers 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $iterm $x]
-        if {[clock_buffer [$iterm getInst]]} {
-          incr buffers
-        }
-      }
-    }
-    if {$buffers <= $limit} {
-      continue
-    }
-    set name clkbuf_split_[incr split]
-    set twin [odb::dbInst_create $block [$inst getMaster] $name]
-    set twin_net [odb::dbNet_create $block ${name}_net]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    $twin setLocation {*}[$inst getLocation]
-    $twin setPlacementStatus PLACED
-    set loads [lsort -integer -index 1 $loads]
-    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-  }
-  utl::info FLW 947 "Clock tree: $split tree nets driving more than $limit buffers split in two"
-}
-if {[env_var_exists_and_non_empty CTS_NET_LOAD_LIMIT]} {
-  split_wide_nets $::env(CTS_NET_LOAD_LIMIT)
-}
-
 # Buffers of the gates' own tree that now drive nothing
 set removed_buffers 0
 set changed 1
@@ -842,7 +792,6 @@ proc balance_port_registers {clock tolerance radius} {
   set delayed 0
   set radius_dbu [expr {$radius * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set gate_radius_dbu [expr {$::env(CTS_GATE_RADIUS) * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set wire_dbu [expr {$::env(CTS_MAX_WIRE_LENGTH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   dict for {unit deviations} $units {
     set deviation [average $deviations]
     if {abs($deviation) <= $tolerance} {
@@ -866,7 +815,7 @@ proc balance_port_registers {clock tolerance radius} {
     # stayed 50 ps late with no tree net within 30 um.
     set best NULL
     set best_deviation $deviation
-    foreach limit [list $reach [expr {min(2 * $reach, $wire_dbu)}]] {
+    foreach limit [list $reach [expr {2 * $reach}]] {
       foreach candidate $nets {
         lassign $candidate net net_x net_y arrival
         if {$net eq $current || abs($net_x - $x) + abs($net_y - $y) > $limit

@@ -125,8 +125,6 @@ export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 # Registers in the south channel further than this (um) from the top region move
 # towards it before the tree is built (cts_pre.tcl).
 export CTS_CHANNEL_REGISTER_REACH = 50
-# A tree net that drives more buffers than this is split between two drivers.
-export CTS_NET_LOAD_LIMIT = 10
 # Each clock port drives a tree buffer beside it, not the wire to the root.
 export CTS_PORT_BUFFERS       = 1
 # Clock wires past 50 um get repeaters: a 135 um wire from a leaf to a
