@@ -29,10 +29,12 @@ eco-subarray (partition ECO)  GDS           +3.8     0        +4.6 FF  not read 
 top-outline (top)             GDS           -45.7    -0.17    -0.9 FF  0         0   6,757 um2
 top-reroute (top)             GDS           -23.0    -0.04    +2.5 FF  0         0   6,764 um2
 top-rebuild (top)             GDS           -1.2     -0.001   -0.8 FF  0         0   6,752 um2
+top-route-repair, split tree  route         -37.8    not read -6.1 FF  0         0   not read
 ============================= ============= ======== ======== ======== ========= === ============
 
-The routed row is from ``signoff run`` on the final layout, where timing is extracted and
-every corner is judged alone; its DRC column is the router's own count.
+The routed rows are from ``signoff run`` on the final layout, where timing is extracted and
+every corner is judged alone; their DRC column is the router's own count. The split-tree row
+is the flow's own extraction of the routed top before its route repair.
 
 Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``top-rtl-timing.rst``,
 ``top-slvt-recovery.rst``, ``weight-multiplier.rst``, ``placement-both-levels.rst``,
@@ -40,5 +42,5 @@ Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``top-rtl-timing.rst`
 ``top-scan.rst``, ``top-clock-tree-trials.rst``, ``partition-rework.rst``,
 ``route-top.rst``, ``top-power-grid.rst``, ``top-clock-balance.rst``,
 ``partition-outline.rst``, ``top-port-skew.rst``, ``eco-subarray.rst``,
-``top-outline.rst``, ``top-reroute.rst`` and ``top-rebuild.rst``. The bench and mutant figures are in the
+``top-outline.rst``, ``top-reroute.rst``, ``top-rebuild.rst`` and ``top-route-repair.rst``. The bench and mutant figures are in the
 README; they come from ``signoff run`` with ``--only lock,design,bench,mutants``.

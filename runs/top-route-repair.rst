@@ -1,0 +1,129 @@
+Repair of the routed top
+========================
+
+The rebuilt top (``top-rebuild.rst``) missed sign-off on five items, each by a little: setup
+by 1.2 ps, hold at FF by 0.8 ps on five sample inputs of ``u_sa0``, slew on ``scan_out[5]``
+(162.5 ps), port skew on the core reset synchronizer (52.0 ps against 44.6 ps) and clock-pin
+slew at TT on ``u_bcast/err_data_3[17]`` (74.9 ps against 60 ps). Flat timing also missed
+setup by 24.0 ps on ``scan_in[6]`` into ``u_sa3`` and hold at FF by 5.7 ps in func and
+25.4 ps in shift on ``u_sa0``'s sample inputs. All of them appear only once the top is
+routed and extracted, so the flow now repairs the routed top on its own extraction before
+the final report (``flow/top/route_repair.tcl``, make target ``finish-top``). The
+specification lists its steps under the top's floorplan. This record covers its first runs.
+
+Causes
+------
+
+Each miss was read from the rebuilt top's routed database with its flow extraction, in
+scratch sessions on one corner.
+
+* ``scan_out[5]`` is driven by a BUFx16f 106 um from the port, over a wire with 17 fF. The
+  flow's repair judged that net by its placement estimate and left it.
+* The reset synchronizer's first stage read +52.5 ps from the mean late arrival of
+  ``core_clk``'s registers at SS on the routed top, against +22.3 ps at global route. The
+  flow's own measure equals signoff's there (signoff: 591 ps against a mean of 539 ps,
+  taken midway between early and late arrivals).
+* ``u_bcast/err_data_3[17]`` and ``u_delay/ramp_valid_3`` hang from ``net18336``, a net next
+  to the clock root driven by a BUFx4f, 58 um away; the tree stage had put them there as
+  early port registers. Their clock pins read 79.2 ps at SS. A wire's slew changes little
+  between the corners, so 60 ps at TT takes about 60 ps at SS here.
+* On the routed top the top's registers arrive 43 ps earlier than global routing estimated
+  (575 ps against 618 ps at SS), while the partitions stay where the tree put them, so
+  ``u_sa0`` to ``u_sa3`` clock their registers 61, 32, 22 and 47 ps after the top's. Sample
+  inputs into ``u_sa0`` lose that as hold margin; the partition's own hold buffers cover
+  all but a few ps.
+* Flat timing reads the partition boundary worse than the partition's timing view: the
+  scan input of ``u_sa3`` by 26 ps for setup, and hold on the sample inputs by 5 ps in
+  func. In shift it reads hold 20 ps worse again. In flat timing the mean that the port
+  budgets count from takes in the partitions' registers, and it lies 20 ps earlier in
+  shift than in func (284 ps at FF against 304 ps). Why it moves with the mode was not
+  looked into.
+
+The repair gives the partitions' clock pins 55 ps of setup uncertainty and the sample
+inputs -35 ps of minimum input delay while it repairs timing, and takes both back after.
+
+Runs
+----
+
+``repairD`` is the route repair on a copy of the rebuilt top's routed database (flow
+variant ``repairD``, 6 threads). Four attempts stopped on faults of the new script before
+its detailed routing, each fixed before the next:
+
+* ``eco_measure`` called ``get_property`` on a list of paths; the top has several path
+  groups (``eco/common.tcl`` now takes the worst of them).
+* ``insert_buffer`` appends a number to the buffer's name, so the new clock net was looked
+  up by a name that did not exist.
+* A buffer added for clock-pin slew beside the sinks made them 15 ps later, and the port
+  register step then moved both away, leaving the buffer without loads. Port registers now
+  move first, and the slew buffer stands beside the driver.
+* ``repair_design`` after the port register moves stopped with EST-0104 (inconsistent
+  parasitics state) when the database changed before the first repair command; a repair
+  command now runs first.
+
+The fifth attempt reached detailed routing and its first iteration reported 534,412
+violations at 20% of the die, where a test that rerouted one net of the untouched database
+read 46. Routing the saved database of that attempt again gave the same count and 105
+nets with broken connectivity. The cause was the extraction, which ran in the repair's own
+session before routing and rewrites the wires that it reads (the partition's ECO had
+already found it drops the router's patches). Extraction now runs in a session of its own
+(``flow/top/route_extract.tcl``) and the repair reads its SPEF. With that, the first
+iteration read 180 violations at 20%.
+
+The sixth attempt, from ``make finish-top``'s two sessions on the copy, repaired the rebuilt
+top as follows (its own lines)::
+
+    [INFO FLW-0969] Route repair: scan_out[5] at 162.48 ps gets 3 repeaters over 106 um
+    [INFO FLW-0963] Route repair: u_core_reset_sync/sync_stage1_n$_DFF_P_/CLK moves from clknet_leaf_334_core_clk_regs to net18338, +52.5 ps from the core_clk mean, +2.9 predicted
+    [INFO FLW-0961] Route repair: 2 clock pins of net18336 behind clkbuf_route_122893
+    [INFO RSZ-0032] Inserted 235 hold buffers.
+    [INFO FLW-0965] Route repair: 256 cells added or changed, 1327 fill cells removed around them
+    [INFO FLW-0967] Route repair: 215 nets to route again, around 256 touched cells
+
+Two more port registers moved (``u_delay/ramp_valid_1`` and ``u_delay/ev_delay_step``, both
+about +25 ps), and ``u_delay``'s two clock pins on ``clknet_5_14_0_core_clk_regs`` (65.6 and
+63.0 ps) got a buffer too. Hold was repaired from -30.8 ps under the repair's margins, all
+of it on sample inputs, to +5.0 ps; setup from -25.7 ps (``u_sa3/scan_in[0]``) to +10.8 ps
+by 15 threshold swaps and 3 buffers removed.
+
+==================================== ================== =======================
+figure, flow RC, SS unless named     before             before routing again
+==================================== ================== =======================
+pins over 120 ps                     1 (162.5 ps)       0
+core_clk port registers, SS and FF   +52.5, +34.6 ps    +39.7, +23.3 ps
+clock-path slew, worst               79.2 ps            71.7 ps
+hold at FF, under the margins        -30.8 ps           +5.0 ps
+setup, under the margins             -25.7 ps           +10.8 ps
+==================================== ================== =======================
+
+Detailed routing of the 215 nets took 40 min for its first pass over the die and was down
+to 1 violation at its 11th iteration, which it still had at the 34th, about 1.5 min an
+iteration later on.
+
+Split tree nets, routed
+-----------------------
+
+The tree with split nets of ``top-rebuild.rst`` (flow variant ``treefix``) was routed from
+its global route with ``make route-top FLOW_VARIANT=treefix`` on 8 threads: 0 violations
+after 3 h 1 min, 21.3 GB at most. Its route repair read, before repairing:
+
+==================================== ================== ==================
+figure on the routed top, flow RC    rebuilt top        split tree nets
+==================================== ================== ==================
+setup at SS                          -1.2 ps            -37.8 ps
+hold at FF                           -3.2 ps (11)       -6.1 ps (3)
+pins over 120 ps                     1 (162.5 ps)       2 (152.1 ps)
+core_clk port registers, SS and FF   +52.5, +34.6 ps    +28.6, +20.7 ps
+ctl_clk port registers, SS and FF    +16.0, +9.8 ps     +17.2, +9.8 ps
+clock-path slew, worst               79.2 ps            73.4 ps
+==================================== ================== ==================
+
+The setup miss is ``scan_in[7]`` into ``u_sa3`` (-46.9 ps against the partition's view),
+where the split tree clocks ``u_sa3`` 16 ps earlier against the top's registers, on a
+wire that repair had buffered with BUFx3 cells at 55 to 63 ps of slew. Its first route
+repair stopped in setup repair with GRT-0703 (no routing segment at a pin position) while
+rebuffering that wire; setup repair now goes on without buffering when that happens. The
+second reached detailed routing with setup at +10.9 ps under the repair's margins, 199 hold
+buffers and 220 nets to route again, and was stopped there: with the rebuilt top's repair
+routing beside it, the two sessions held 42 of the machine's 47 GB. The split was taken
+out of the flow again, so that the flow is that of the rebuilt top, which is the one
+repaired here. Whether the split tree ends better after its route repair is open.

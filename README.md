@@ -24,7 +24,11 @@ inside the top's GDS, where the merge had joined a top via with a partition via 
 name; the flow now renames the top's vias, and LVS passes on the GDS written again. drc
 fails only on M4 plates inside the partitions, which signoff does not cover with the SRAMs'
 pins there, a fault of the command. Flat timing misses setup by 24.0 ps on a scan input into
-`u_sa3`. The top's ECO has not run. Open items are listed in `signoff/pending`.
+`u_sa3`. Each of these misses appears only on the routed, extracted top, so the flow now
+repairs the routed top once more on its own extraction before the final report
+(`flow/top/route_repair.tcl`, runs/top-route-repair.rst). Its first run on the rebuilt top
+is recorded there; the figures above are from the top before that repair, whose signoff
+run is the next step. The top's ECO has not run. Open items are listed in `signoff/pending`.
 
 **RTL freeze.** The RTL (`rtl/`, `macros/`) is frozen at commit `afab2ff`, the last one
 that changed it. Later RTL changes need a reason from a report, a review or a failing
