@@ -25,8 +25,12 @@ proc eco_load {} {
   }
   set_dont_use $::env(DONT_USE_CELLS)
 
-  # The SRAMs' hold time rests on a typical view alone, so their clock pins
-  # keep the flow's extra hold margin. Partitions on the top's tree do not.
+  macro_hold_margin [need_env ECO_MACRO_HOLD_MARGIN]
+}
+
+# The SRAMs' hold time rests on a typical view alone, so their clock pins
+# keep the flow's extra hold margin. Partitions on the top's tree do not.
+proc macro_hold_margin {margin} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] in [env_var_or_empty CTS_TREE_BLOCKS]} {
@@ -35,7 +39,7 @@ proc eco_load {} {
     foreach iterm [$inst getITerms] {
       set lib_pins [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
       if {[llength $lib_pins] && [get_property [lindex $lib_pins 0] is_clock] && [$iterm getNet] ne "NULL"} {
-        set_clock_uncertainty -hold [need_env ECO_MACRO_HOLD_MARGIN] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set_clock_uncertainty -hold $margin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
   }

@@ -22,18 +22,7 @@ foreach corner $::env(CORNERS) {
 }
 
 # The SRAMs keep the tree stage's hold margin at their clock pins.
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] in [env_var_or_empty CTS_TREE_BLOCKS]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set lib_pins [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
-    if {[llength $lib_pins] && [get_property [lindex $lib_pins 0] is_clock] && [$iterm getNet] ne "NULL"} {
-      set_clock_uncertainty -hold $::env(MACRO_HOLD_MARGIN) [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-}
+macro_hold_margin $::env(MACRO_HOLD_MARGIN)
 
 # Clock pins of registers, gates and macros over a slew at the slow corner,
 # by net
