@@ -96,8 +96,9 @@ setup, under the margins             -25.7 ps           +10.8 ps
 ==================================== ================== =======================
 
 Detailed routing of the 215 nets took 40 min for its first pass over the die and was down
-to 1 violation at its 11th iteration, which it still had at the 34th, about 1.5 min an
-iteration later on.
+to 1 violation at its 11th iteration. It still had it at the 38th, with iterations of 1.5
+to 15 min, so this repaired top has no final report, GDS or signoff run yet, and the
+figures in the README and ``signoff/pending`` are still those of the top before the repair.
 
 Split tree nets, routed
 -----------------------
