@@ -416,9 +416,12 @@ ECO_TOP_RESULTS = $(WORK_HOME)/results/asap7/dbf_top/$(ECO_VARIANT)
 # reads hold inside a partition 4 to 6 ps worse than the partition alone, and
 # the SRAM clock pins keep their 10 ps over the clock's uncertainty. Setup
 # keeps 10 ps for the rerouting of the changed nets. Fill is cleared 2 um
-# around each new or resized cell to make room for it.
+# around each new or resized cell to make room for it. A resized cell placed
+# alone may move 1 um along its row and 1 um across, which the placer rounds
+# down to three rows (0.81 um), so it stays within the revision's 2 um.
 ECO_SETTINGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10 \
-	ECO_MACRO_HOLD_MARGIN=$(shell echo $$(($(ECO_HOLD_UNCERTAINTY) + 10))) ECO_ROOM=2 ECO_MAX_DISPLACEMENT=10 ECO_DRT_END_ITER=10
+	ECO_MACRO_HOLD_MARGIN=$(shell echo $$(($(ECO_HOLD_UNCERTAINTY) + 10))) ECO_ROOM=2 ECO_MAX_DISPLACEMENT=10 ECO_DRT_END_ITER=10 \
+	ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) ECO_RESIZED_DISPLACEMENT="1 1"
 ORFS_ECO_SUBARRAY = $(ORFS_SUBARRAY) $(ECO_SETTINGS)
 ORFS_ECO_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" \
 	SUBARRAY_VIEWS=$(ECO_SUBARRAY_VIEWS) SUBARRAY_GDS=$(ECO_SUBARRAY_RESULTS)/6_final.gds $(ECO_SETTINGS)

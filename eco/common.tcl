@@ -16,16 +16,23 @@ proc eco_load {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
 
-  # Placement estimates come first, so that repair estimates the nets that it
-  # changes; the extracted parasitics then replace them on every routed net.
-  # Without an estimate, a changed net has no parasitics at all (EST-0027).
+  eco_read_parasitics
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  macro_hold_margin [need_env ECO_MACRO_HOLD_MARGIN]
+}
+
+# Placement estimates come first, so that repair estimates the nets that it
+# changes; the extracted parasitics then replace them on every routed net.
+# Without an estimate, a changed net has no parasitics at all (EST-0027).
+# Cells resized outside a repair command leave their nets' parasitics invalid,
+# which the next repair command refuses (EST-0104), so this is run again after
+# them.
+proc eco_read_parasitics {} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner [need_file [need_env ECO_BASE_SPEF]]
   }
-  set_dont_use $::env(DONT_USE_CELLS)
-
-  macro_hold_margin [need_env ECO_MACRO_HOLD_MARGIN]
 }
 
 # The SRAMs' hold time rests on a typical view alone, so their clock pins
@@ -171,6 +178,79 @@ proc eco_touched {before} {
   return $touched
 }
 
+# Instances that are new against the snapshot
+proc eco_added {before} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  return $added
+}
+
+# Cells of the snapshot whose master changed
+proc eco_resized {snapshot} {
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  return $resized
+}
+
+# Resized cells go back to their places in the base and are legalized alone,
+# within the given displacement. A cell that the placer cannot place gets the
+# master and place of the fallback snapshot back, and the others are tried
+# again. Returns the names of the cells put back.
+proc eco_settle_resized {resized before fallback displacement} {
+  set block [ord::get_db_block]
+  set reverted {}
+  for {set round 1} {$round <= 5} {incr round} {
+    if {![llength $resized]} {
+      return $reverted
+    }
+    foreach inst $resized {
+      lassign [dict get $before [$inst getName]] master x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+
+    utl::teeStringBegin
+    set failed [catch {eco_place $resized $displacement 0} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      utl::report "ECO: [llength $resized] resized cells placed within $displacement um"
+      return $reverted
+    }
+
+    set failing [dict create]
+    foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log] {
+      dict set failing $name 1
+    }
+    set kept {}
+    foreach inst $resized {
+      set name [$inst getName]
+      if {![dict exists $failing $name]} {
+        lappend kept $inst
+        continue
+      }
+      lassign [dict get $fallback $name] master x y orient
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      lappend reverted $name
+    }
+    if {[llength $kept] == [llength $resized]} {
+      error "placement of the resized cells failed and named none of them: $message"
+    }
+    set resized $kept
+  }
+  error "resized cells still find no room after five rounds"
+}
+
 # Room for the changed cells: fill and decap cells within reach of each one
 # are removed, and filled again after routing.
 proc eco_make_room {changed reach} {
@@ -212,8 +292,9 @@ proc eco_make_room {changed reach} {
 }
 
 # Legalize the changed cells alone: every other cell is locked meanwhile and
-# gets its own status back after.
-proc eco_place {changed max_displacement} {
+# gets its own status back after. The check of the whole placement is left out
+# while new cells still stand where repair put them.
+proc eco_place {changed max_displacement {check 1}} {
   set moving [dict create]
   foreach inst $changed {
     dict set moving [$inst getName] 1
@@ -232,7 +313,9 @@ proc eco_place {changed max_displacement} {
   if {$failed} {
     error $message
   }
-  check_placement -verbose
+  if {$check} {
+    check_placement -verbose
+  }
 }
 
 # Pins of a net, sorted

@@ -9,6 +9,26 @@ set grid [eco_grid_signature]
 eco_hold_clock_tree
 
 # Repair
+# Where a level asks for it, drivers are sized up to the slew limit less the
+# repair margin before repair may add buffers. They are placed at once, while
+# no new cell stands in their way.
+set settled $before
+if {[info exists eco_size_first]} {
+  set slew_target [expr {$::env(ECO_MAX_TRANSITION) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set_max_transition $slew_target [current_design]
+  utl::report "ECO: [eco_size_up_drivers] drivers sized up to $slew_target ps before repair"
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+
+  set resized [eco_resized $before]
+  utl::report "ECO: [eco_make_room $resized $::env(ECO_ROOM)] fill cells removed around the resized drivers"
+  set reverted [eco_settle_resized $resized $before $before $::env(ECO_RESIZED_DISPLACEMENT)]
+  if {[llength $reverted]} {
+    utl::warn FLW 974 "ECO: [llength $reverted] resized drivers found no room and keep their old masters: $reverted"
+  }
+  set settled [eco_snapshot]
+  eco_read_parasitics
+}
+
 source $::env(FASTROUTE_TCL)
 if {[info exists global_routing_adjustment]} {
   set_global_routing_layer_adjustment {*}$global_routing_adjustment
@@ -34,6 +54,18 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 set changed [eco_touched $before]
 set room $::env(ECO_ROOM)
 utl::report "ECO: [llength $changed] cells added or resized, [eco_make_room $changed $room] fill cells removed around them"
+
+# Where a level asks for it, cells that repair resized are placed alone first,
+# within the move the revision allows. A cell that finds no room keeps the
+# master that it had before repair, and its net goes into the after figures as
+# it was.
+if {[info exists eco_resized_alone]} {
+  set reverted [eco_settle_resized [eco_resized $settled] $before $settled $::env(ECO_RESIZED_DISPLACEMENT)]
+  if {[llength $reverted]} {
+    utl::warn FLW 975 "ECO: [llength $reverted] resized cells found no room and keep their masters from before repair: $reverted"
+  }
+  set changed [eco_added $before]
+}
 
 # A new cell in a row full of other cells finds no gap within reach of its
 # place, so the fill is cleared further around the changed cells and the
