@@ -742,6 +742,21 @@ instances are one macro, so the ECO revision holds the ECO partition in each pla
 outline and pins are frozen, and ``make`` requires its abstract to equal the base's, so the
 top's layout stands around it unchanged and its timing is read from the ECO views.
 
+Most of the top's slew misses under the 80 ps rule are repeaters of the north channel's
+buses, which the base placed 60 to 70 um apart for its 120 ps limit. Buffering them all
+would fill the channel, so ``eco/top.tcl`` first sizes up the driver of every pin over 76 ps
+within its family and threshold, and legalizes the resized drivers alone before any cell is
+added. Each may move 1 um along its row and three rows (0.81 um) across, so no more than
+1.78 um in all. A driver that finds no room there keeps its old master, and repair buffers
+its net instead. Cells that repair resizes later are placed the same way, ahead of the new
+cells, and keep the masters they had before repair where they find no room.
+
+Registers may be sized at the top, because a register output that is slow on a long net
+otherwise gets a chain of small buffers from ``repair_design``. Only the masters of clock
+tree cells are kept, and every register stays on its own tree net. Output ports over the
+limit get ``BUFx6f`` repeaters 30 um apart on the line from their drivers, as in the route
+repair, since ``repair_design`` leaves an output port's net as it is.
+
 Sign-off
 ~~~~~~~~
 

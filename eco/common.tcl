@@ -65,10 +65,11 @@ proc eco_snapshot {} {
   return $cells
 }
 
-# Registers and clock tree cells keep their masters, so that neither the tree
-# nor its sinks change. Their masters become dont_use, since a dont_touch
-# register would also refuse a hold buffer at its input.
-proc eco_hold_clock_tree {} {
+# Clock tree cells, and registers unless a level lets them be sized, keep
+# their masters, so that neither the tree nor its sinks change. Their masters
+# become dont_use, since a dont_touch register would also refuse a hold buffer
+# at its input.
+proc eco_hold_clock_tree {{registers 1}} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -76,14 +77,15 @@ proc eco_hold_clock_tree {} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ($registers || [$iterm isOutputSignal])} {
         dict set masters [[$inst getMaster] getName] 1
       }
     }
   }
   set_dont_use [dict keys $masters]
   set ::eco_kept_masters [dict keys $masters]
-  utl::report "ECO: [dict size $masters] masters of registers and clock tree cells kept out of repair"
+  set kind [expr {$registers ? "registers and clock tree cells" : "clock tree cells"}]
+  utl::report "ECO: [dict size $masters] masters of $kind kept out of repair"
 }
 
 # Supply wiring as a signature: the count and coordinate sum of the special
@@ -374,6 +376,42 @@ proc eco_destroy_wires {nets} {
     }
   }
   return $destroyed
+}
+
+# Output ports over the slew limit get repeaters at most the given spacing
+# apart on the line from their drivers, the last one beside the port. Returns
+# one line for each port.
+proc repeat_slow_ports {cell spacing prefix} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slow_ports [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $line -> name slew]
+        && [llength [get_ports -quiet $name]] && [get_property [get_ports $name] direction] eq "output"} {
+      dict set slow_ports $name $slew
+    }
+  }
+  set repeaters 0
+  set lines {}
+  dict for {name slew} $slow_ports {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set driver [[$bterm getNet] getFirstOutput]
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set length [ord::dbu_to_microns [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]]
+    set count [expr {int(ceil($length / $spacing))}]
+    # Each repeater goes in between the driver and the one before it.
+    for {set i 0} {$i < $count} {incr i} {
+      set share [expr {double($i) / $count}]
+      set x [ord::dbu_to_microns [expr {round($port_x + ($driver_x - $port_x) * $share)}]]
+      set y [ord::dbu_to_microns [expr {round($port_y + ($driver_y - $port_y) * $share)}]]
+      insert_buffer -buffer_cell $cell -net [get_nets [[$driver getNet] getName]] \
+        -location [list $x $y] -buffer_name ${prefix}_[incr repeaters] -net_name ${prefix}_net_$repeaters
+    }
+    lappend lines [format "%s at %s ps gets %d repeaters over %.0f um" $name $slew $count $length]
+  }
+  return $lines
 }
 
 # Violations in a router report, or -1 when the router wrote none

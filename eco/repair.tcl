@@ -6,7 +6,7 @@ eco_print_figures before $before_figures
 set before [eco_snapshot]
 set connections [eco_connections]
 set grid [eco_grid_signature]
-eco_hold_clock_tree
+eco_hold_clock_tree [expr {![info exists eco_size_registers]}]
 
 # Repair
 # Where a level asks for it, drivers are sized up to the slew limit less the
@@ -43,6 +43,14 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # and left it at 118 ps, so the drivers of nets still over the limit on the
 # extracted parasitics are sized up.
 utl::report "ECO: [eco_size_up_drivers] drivers sized up on the extracted parasitics"
+
+# Output ports over the limit get repeaters where a level gives their cell and
+# spacing.
+if {[info exists eco_port_repeater]} {
+  foreach line [repeat_slow_ports {*}$eco_port_repeater eco_port_repeater] {
+    utl::report "ECO: $line"
+  }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Rerouting the changed nets cost the partition 12 ps of setup after a repair

@@ -63,33 +63,8 @@ utl::info FLW 964 "Route repair: [eco_size_up_drivers] drivers sized up on the e
 # scan_out[5]'s last 106 um from a BUFx16f under the limit; routed, it read
 # 162.5 ps at the port. Such a port gets repeaters at most this far apart on
 # the line from its driver, the last one beside the port.
-set port_repeaters 0
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set slow_ports [dict create]
-foreach line [split $slew_report "\n"] {
-  if {[regexp {^\s*(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $line -> name slew]
-      && [llength [get_ports -quiet $name]] && [get_property [get_ports $name] direction] eq "output"} {
-    dict set slow_ports $name $slew
-  }
-}
-dict for {name slew} $slow_ports {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set driver [[$bterm getNet] getFirstOutput]
-  lassign [$bterm getFirstPinLocation] found port_x port_y
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set length [ord::dbu_to_microns [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]]
-  set count [expr {int(ceil($length / $::env(ROUTE_REPAIR_PORT_REPEATER_SPACING)))}]
-  # Each repeater goes in between the driver and the one before it.
-  for {set i 0} {$i < $count} {incr i} {
-    set share [expr {double($i) / $count}]
-    set x [ord::dbu_to_microns [expr {round($port_x + ($driver_x - $port_x) * $share)}]]
-    set y [ord::dbu_to_microns [expr {round($port_y + ($driver_y - $port_y) * $share)}]]
-    insert_buffer -buffer_cell $::env(ROUTE_REPAIR_PORT_REPEATER) -net [get_nets [[$driver getNet] getName]] \
-      -location [list $x $y] -buffer_name port_repeater_[incr port_repeaters] -net_name port_repeater_net_$port_repeaters
-  }
-  utl::info FLW 969 [format "Route repair: %s at %s ps gets %d repeaters over %.0f um" $name $slew $count $length]
+foreach line [repeat_slow_ports $::env(ROUTE_REPAIR_PORT_REPEATER) $::env(ROUTE_REPAIR_PORT_REPEATER_SPACING) port_repeater] {
+  utl::info FLW 969 "Route repair: $line"
 }
 
 # Registers on port paths
