@@ -32,12 +32,16 @@ top-rebuild (top)             GDS           -1.2     -0.001   -0.8 FF  0        
 top-route-repair, split tree  route         -37.8    not read -6.1 FF  0         0   not read
 top-route-repair (top)        GDS           +10.0    0        +2.9 FF  0         1   6,770 um2
 top-route-repair, second      GDS           +9.4     0        +4.5 FF  0         0   6,770 um2
-eco-top (top ECO)             route         -53.6    not read +1.4 FF  not read  254 439 touched
+eco-top, first trial          route         -53.6    not read +1.4 FF  not read  254 439 touched
+eco-top, second trial         route         -21.0    not read +4.9 FF  not read  0   369 touched
+eco-top, third trial          GDS           +4.4     0        +5.3 FF  not read  2   318 touched
 ============================= ============= ======== ======== ======== ========= === ============
 
 The routed rows are from ``signoff run`` on the final layout, where timing is extracted and
 every corner is judged alone; their DRC column is the router's own count. The split-tree row
-is the flow's own extraction of the routed top before its route repair.
+is the flow's own extraction of the routed top before its route repair. The ECO rows give
+the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
+are also signoff's.
 
 Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``top-rtl-timing.rst``,
 ``top-slvt-recovery.rst``, ``weight-multiplier.rst``, ``placement-both-levels.rst``,

@@ -1,11 +1,16 @@
 ECO of the top
 ==============
 
-The ECO revision's script for the top (``make eco-top NUM_CORES=8``, ``eco/top.tcl``) ran
-once, on the repaired top of ``top-route-repair.rst`` with the ECO partition's views and the
-ECO constraints (80 ps max transition, 10 ps hold uncertainty). It broke two of its rules
-and wrote no ECO database, so the top's ECO has no sign-off run. Its figures below are the
-script's own (``eco.rpt``), on the extraction of its routed result.
+The ECO revision's script for the top (``make eco-top``, ``eco/top.tcl``) runs on the
+routed base top with the ECO partition's views and the ECO constraints (80 ps max
+transition, 10 ps hold uncertainty). It ran three times. Figures below are the script's own
+(``eco.rpt``), on the extraction of its routed result, unless a line names ``signoff``.
+
+First trial
+-----------
+
+The first trial (``NUM_CORES=8``) ran on the first route repair of the top. It broke two
+of its rules and wrote no ECO database.
 
 ============================= ========== =========
 figure                        base       ECO
@@ -24,9 +29,6 @@ It added 338 cells, resized 101 and moved 30 of the base's 51,515 instances (0.8
     ECO: FAIL: a cell moved 4.644 um, over 2.0 um
     ECO: FAIL: setup slack -53.6 ps at slow
 
-Causes
-------
-
 263 of the 338 new cells went into the 8 um channel north of the partitions, where the
 spectrum, error and configuration buses already run, and they were buffers on those buses
 for the 80 ps rule. New cells found no gap within 2 um there, so the fill was cleared 6 um
@@ -42,10 +44,138 @@ one box of 21 by 4 um above the north-east corner of ``u_sa1`` (x 201 to 222 um,
 route repair left its M6 short. The slew of over 1 ns and the setup miss come from the
 extraction of the nets that this box leaves shorted or open, which was not traced further.
 
+Second trial
+------------
+
+``eco/top.tcl`` now sizes up the driver of every pin over 76 ps (80 ps less the 5% repair
+margin) before ``repair_design`` runs, and places the resized drivers alone, before any cell
+is added, within 1 um along the row and three rows across. A driver that finds no room keeps
+its old master. Cells that repair resizes later are placed the same way, ahead of the new
+cells. ``make eco-top NUM_CORES=12`` ran it on the second route repair of the top
+(``top-route-repair.rst``)::
+
+    ECO: 213 drivers sized up to 76.0 ps before repair
+    ECO: 194 resized cells placed within 1 1 um
+    [WARNING FLW-0974] ECO: 15 resized drivers found no room and keep their old masters: ...
+    [INFO RSZ-0038] Inserted 118 buffers in 83 nets.
+    [INFO RSZ-0032] Inserted 21 hold buffers.
+    ECO: 562 nets to route again, around 369 touched cells
+
+Of the 139 new cells, 102 went into the north channel (263 in the first trial) and 23 into the
+box above ``u_sa1``'s north-east corner (65). Detailed routing went from 5,506 violations
+after its first iteration to 0 after its seventh (iteration 6), in 44 minutes on 12 threads
+at up to 25.4 GB. The rules on moves and touched cells held (0.72% touched, largest move
+1.78 um), but setup and slew did not::
+
+    ECO after, slow: 18 pins over the slew limit (worst 549.3 ps), 0 hold misses (worst slack 24.5 ps)
+    ECO after, fast: 8 pins over the slew limit (worst 506.0 ps), 0 hold misses (worst slack 4.9 ps)
+    ECO after: setup slack -21.0 ps at slow
+    ECO: FAIL: setup slack -21.0 ps at slow
+
+A scratch session on the failed database read the causes. The setup miss is a register
+output (``u_frame/overflow_in[0]``, 83 ps in the base), which the script may not resize.
+``repair_design`` gave it a chain of four new ``BUFx2`` cells, about 130 ps. The next two
+paths (-10.2 and -4.2 ps) are of the same kind. Six output ports (``scan_out[2]``,
+``[3]``, ``[4]``, ``[6]``, ``[7]``, ``dly_index[0]``) kept their base slews of 83 to 107 ps,
+since ``repair_design`` does not repeat an output port's net. Four nets run 161 um up the
+side channel between ``u_sa0`` and ``u_sa1``, where no cell can stand midway. Their base
+drivers found no room to grow, and the new buffers at the two ends left them at 85 to 160 ps.
+The worst pin, 549 ps at ``u_cma/modulus_value[5]``, is the load of a new ``BUFx3`` that
+stands in the channel at x 200 um, 47 um from its load in the top region. That net was not
+traced further.
+
+
+Third trial
+-----------
+
+Registers may now be sized at the top (only the masters of clock tree cells are kept), and
+output ports over 80 ps get ``BUFx6f`` repeaters 30 um apart, the route repair's own step.
+``make eco-top NUM_CORES=12`` ran on the same base in 64 minutes::
+
+    ECO: 8 masters of clock tree cells kept out of repair
+    ECO: 221 drivers sized up to 76.0 ps before repair
+    ECO: 195 resized cells placed within 1 1 um
+    [WARNING FLW-0974] ECO: 14 resized drivers found no room and keep their old masters: ...
+    [INFO RSZ-0038] Inserted 67 buffers in 64 nets.
+    ECO: scan_out[6] at 107.13 ps gets 4 repeaters over 119 um
+    [INFO RSZ-0032] Inserted 22 hold buffers.
+    ECO: 494 nets to route again, around 318 touched cells
+    ECO: detailed routing left 2 violations after its iteration 10
+
+Six ports took 24 repeaters. Detailed routing went from 5,389 violations to 2 in 50 minutes
+(12 threads, up to 25.2 GB) and held at 2 for its last three iterations. The script's rules
+held, and it wrote the ECO database and GDS (``results/asap7/dbf_top/eco``).
+
+======================================== ============ ============
+figure                                   base         ECO
+======================================== ============ ============
+data pins over 80 ps, SS                 280          9
+worst slew, SS                           112.4 ps     108.6 ps
+data pins over 80 ps, FF                 4            1
+hold misses at 10 ps uncertainty, FF     2            0
+worst hold, FF                           -0.5 ps      +5.3 ps
+worst hold, SS                           +19.2 ps     +24.5 ps
+setup at SS                              +9.4 ps      +4.4 ps
+router violations                        0            2
+======================================== ============ ============
+
+It added 113 cells, resized 205 and moved 93 of the base's 51,518 instances (0.62%, against
+4%), the largest move 1.78 um. Our own checks of the ECO databases passed: SLVT 1.3% of the
+top's cells (``make check-eco-slvt``) and hold buffers 3.40% of its cell area
+(``make check-eco-hold-buffers``).
+
+The pins still over 80 ps at SS, read in a scratch session on the ECO database:
+
+- ``wire23179/A`` (108.6 ps) and ``wire23152/A`` (88.5 ps) end nets that run 161 um up the
+  side channel between ``u_sa0`` and ``u_sa1``, where no cell can stand midway. Their base
+  drivers found no room to grow, and the new ``BUFx12f`` cells at both ends did not help.
+- ``m_axis_beam_tready`` and its load ``wire18260/A`` (95.4 ps), an input port. Not traced.
+- ``place16089/A`` (82.0 ps) on ``spec_data[37]``, driven by the partition's output.
+- Four pins of ``u_csr/init_gain[1]``'s output net (80.9 ps). The register was resized and
+  found no room, so it kept its master.
+
+Both router violations are inside ``u_sa1``'s outline, in the 1.08 um strip that its
+abstract leaves free of obstruction inside its east edge, at its north-east corner (x 220.3
+um, y 162.1 to 162.8 um), against the partition's own shapes::
+
+    Metal Spacing  (220.273, 162.760) - (220.344, 162.816)  inst:u_sa1 net:net16212
+    Short          (220.341, 162.112) - (220.344, 162.144)  inst:u_sa1 net:net23154
+
+Every top routing run has slowed at this corner, and this places the cause in the strip.
+
+Sign-off of the third trial
+---------------------------
+
+``signoff run signoff/dbf_top_eco.toml -j 14 --record`` (42 minutes) passed 27 checks, among
+them slack (setup +4.4 ps at SS, hold +5.3 ps at FF with the ECO's 10 ps of hold
+uncertainty), clocks, frozen, equiv, rtl, lvs, ir, power, gatesim and bench, and failed
+three::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 9 pins over; worst wire23179/A 0.1086 ns (at most 0.08), wire18260/A 0.09542 ns (at most 0.08)
+    FAIL  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_sa1 and net16212 at 220.308 162.788 um
+            fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_sa1 and net23154 at 220.343 162.128 um
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.W.3: 3459 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    SIGNOFF FAIL dbf_top_eco (not signed off): 27 passed; failed: routing, drc, electrical
+
+Every one of the 3,459 M4.W.3 markers lies inside a partition's outline (read from the run's
+``drc/violations.txt`` against the four instances' places), which is the command's fault of
+``dbf_top:drc`` again. The misses are in ``signoff/pending``: ``dbf_top_eco:drc`` as a tool
+row, and ``electrical`` and ``routing`` with their figures.
+
+Not run
+-------
+
+The pending rows were not checked by a second signoff run. No scan shift simulation and no
+flat timing were run on the ECO top, and no layout picture was taken of it.
+
 Next
 ----
 
-The ECO must keep resized cells within 2 um (placing them alone first, and keeping the old
-cell where the new one does not fit), and its buffers on the north channel's buses need
-room that the channel does not have at ``u_sa1``'s north-east corner. Neither has been
-tried yet.
+The two router violations and the slowest corner of every top routing run sit in the
+partition's edge strip at ``u_sa1``'s north-east corner, so the ECO's routing should keep
+out of that strip. The side channel's 161 um nets need their base drivers sized in place
+(a smaller step where the largest does not fit), and the input port ``m_axis_beam_tready``
+needs tracing.

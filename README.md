@@ -22,9 +22,13 @@ skew, routing, equivalence, the RTL comparison, LVS, the gate-level runs, macros
 power, and so do flat timing and our other own checks. drc fails only on M4 plates inside
 the partitions, which signoff does not cover with the SRAMs' pins there, a fault of the
 command (listed in `signoff/pending`), so the base revision is not signed off by the
-command's verdict. The top's ECO ran once, on the first repair of the top, and broke its own
-rules (a resized cell moved 4.6 um, setup -53.6 ps and 254 router violations, all above
-`u_sa1`'s north-east corner), so the top's ECO revision has no database or sign-off run yet
+command's verdict. The top's ECO (`eco/top.tcl`) now sizes slow drivers up before it adds
+buffers and places resized cells alone within the 2 um. Its third trial met its own rules
+(0.62% of instances touched, largest move 1.78 um) and its signoff run passes 27 checks,
+among them setup (+4.4 ps at SS), hold at 10 ps of uncertainty (+5.3 ps at FF), clocks,
+frozen, equivalence and LVS. It fails electrical (9 pins over the ECO's 80 ps, worst
+108.6 ps), routing (2 router violations inside `u_sa1`'s north-east corner) and drc (the same
+M4.W.3 fault inside the partitions), so the ECO revision of the top is not signed off
 (runs/eco-top.rst). Open items are listed in `signoff/pending`.
 
 **RTL freeze.** The RTL (`rtl/`, `macros/`) is frozen at commit `afab2ff`, the last one
@@ -46,6 +50,7 @@ test, stated in the commit.
 | top cells (own logic) | about 18,000 (54,000 at most) | 42,729 synthesized | runs/top-outline.rst |
 | routed partition, setup at SS, hold at FF | 0 ps or better | +8.6 ps, +2.7 ps; SIGNOFF PASS | runs/partition-outline.rst |
 | ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | setup +3.8 ps, hold +4.6 ps, 0 pins over 80 ps, 0.28% touched; SIGNOFF PASS | runs/eco-subarray.rst |
+| ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | setup +4.4 ps, hold +5.3 ps, 9 pins over 80 ps (worst 108.6 ps), 0.62% touched, 2 router violations; not signed off | runs/eco-top.rst |
 | routed top, setup at SS, hold at FF | 0 ps or better | setup +9.4 ps, hold +4.5 ps; flat timing passes (setup +8.6 ps, hold +1.0 ps) | runs/top-route-repair.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
 | max transition | 120 ps | partition: 0 pins over, worst 118.0 ps; top: 0 pins over | runs/partition-outline.rst, runs/top-route-repair.rst |
