@@ -61,12 +61,16 @@ final-subarray:
 	$(ORFS_SUBARRAY) finish
 
 # One session for each corner of the views
-# Placed views let the top start early; routed views come from the extracted
-# parasitics of the final database.
+# Placed views let the top start early (SUBARRAY_VIEWS set to their folder);
+# routed views come from the extracted parasitics of the final database.
 views-subarray: place-subarray
-	$(MAKE) write-views-subarray VIEW_SOURCE=3_place
+	$(MAKE) write-views-subarray VIEW_SOURCE=3_place SUBARRAY_VIEWS=$(WORK_HOME)/views/dbf_subarray_place
 
-routed-views-subarray:
+# The top's database stages read the partition's LEF, so its views are written
+# again only when the routed partition is newer, or the top starts over.
+routed-views-subarray: $(SUBARRAY_VIEWS)/dbf_subarray_fast.lib
+
+$(SUBARRAY_VIEWS)/dbf_subarray_fast.lib: $(SUBARRAY_RESULTS)/6_final.odb $(SUBARRAY_RESULTS)/6_final.spef
 	$(MAKE) write-views-subarray VIEW_SOURCE=6_final
 
 tree-views-subarray:
@@ -96,7 +100,8 @@ clean-subarray:
 # Top
 # Its netlist needs only the partition's RTL. Its database takes the abstract
 # of the partition's views as they stand, so the routed views must be written
-# first (routed-views-subarray); the placed views only let the top start early.
+# first (routed-views-subarray); the placed views, in a folder of their own,
+# only let the top start early.
 netlist-top:
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
 
