@@ -513,10 +513,30 @@ proc repeat_slow_ports {cell spacing prefix} {
 # inputs of the beam and delay ports get less than the sample inputs, because
 # their paths also carry most of the port budget's setup (a 35 ps margin cost
 # the path from dly_ready 72 ps and left it at -20.9 ps in the top's fourth
-# ECO trial). The scripts that call these read the top's functional
-# constraints.
+# ECO trial). The scan inputs of core_clk's chains take the sample inputs'
+# margin, since the shift mode's earlier mean arrival left the top's sixth ECO
+# trial at -3.6 ps of flat hold from scan_in[8]. The scripts that call these
+# read the top's functional constraints, in which scan_en is free.
 proc boundary_inputs {} {
-  return [get_ports {s_axis_sa*_tdata* s_axis_sa*_tvalid s_axis_sa*_tuser m_axis_beam_tready dly_ready}]
+  return [concat [get_ports {s_axis_sa*_tdata* s_axis_sa*_tvalid s_axis_sa*_tuser m_axis_beam_tready dly_ready}] \
+    [core_scan_inputs]]
+}
+
+# Scan inputs of the chains on core_clk, by the flow's list of chains
+proc core_scan_inputs {} {
+  set other_bits {}
+  foreach {clock bit} $::env(SCAN_CHAINS) {
+    if {$clock ne "core_clk"} {
+      lappend other_bits $bit
+    }
+  }
+  set ports {}
+  foreach port [get_ports -quiet scan_in*] {
+    if {[regexp {\[([0-9]+)\]$} [get_full_name $port] -> bit] && $bit ni $other_bits} {
+      lappend ports $port
+    }
+  }
+  return $ports
 }
 
 proc boundary_clock_pins {} {
@@ -526,7 +546,7 @@ proc boundary_clock_pins {} {
 proc set_boundary_margins {setup_uncertainty sample_hold_margin ready_hold_margin} {
   set_clock_uncertainty -setup $setup_uncertainty [boundary_clock_pins]
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$sample_hold_margin}] \
-    [get_ports {s_axis_sa*_tdata* s_axis_sa*_tvalid s_axis_sa*_tuser}]
+    [concat [get_ports {s_axis_sa*_tdata* s_axis_sa*_tvalid s_axis_sa*_tuser}] [core_scan_inputs]]
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$ready_hold_margin}] \
     [get_ports {m_axis_beam_tready dly_ready}]
 }
@@ -755,4 +775,159 @@ proc eco_size_up_drivers {} {
     }
   }
   return $resized
+}
+
+# Detours round the partition row
+# A net from the north channel to the south channel outside the top region
+# runs the length of a channel beside a partition, where no row holds a
+# repeater. 161 um of M7 there read 82 to 157 ps in the top's sixth ECO trial,
+# the worst with 19 fF of coupling to its neighbours, and alone on M7 such a
+# net reads 70 to 84 ps. Every such net over the given slew gets a repeater
+# chain along its own channel to the top region, through the top region clear
+# of its macros, and along the far channel to its loads. The channels at the
+# die's edges are left alone, since their M5 wires read about 63 ps. Returns
+# one line for each net.
+proc eco_detour_channels {cell spacing slew prefix} {
+  set block [ord::get_db_block]
+  set partitions [lsort -real -index 0 [lmap name $::partitions {
+    set box [[$block findInst $name] getBBox]
+    lmap coordinate [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $coordinate}
+  }]]
+  set row_bottom [tcl::mathfunc::min {*}[lmap box $partitions {lindex $box 1}]]
+  set row_top [tcl::mathfunc::max {*}[lmap box $partitions {lindex $box 3}]]
+  set row_west [lindex $partitions 0 0]
+  set row_east [lindex $partitions end 2]
+  set region {0 0}
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    if {[lindex $east 0] - [lindex $west 2] > [lindex $region 1] - [lindex $region 0]} {
+      set region [list [lindex $west 2] [lindex $east 0]]
+    }
+  }
+  lassign $region region_west region_east
+  set core [$block getCoreArea]
+  set channel_y [dict create \
+    north [expr {($row_top + [ord::dbu_to_microns [$core yMax]]) / 2}] \
+    south [expr {($row_bottom + [ord::dbu_to_microns [$core yMin]]) / 2}]]
+
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getName] ni $::partitions} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[ord::dbu_to_microns [$box xMin]] - 2}] [expr {[ord::dbu_to_microns [$box yMin]] - 2}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] + 2}] [expr {[ord::dbu_to_microns [$box yMax]] + 2}]]
+    }
+  }
+
+  # Loads over the given slew, whose driver stands on the other side of the row
+  set_max_transition $slew [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+  set nets [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $line -> pin_name load_slew]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [eco_pin_place $driver $row_bottom $row_top] driver_x driver_y driver_side
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [eco_pin_place $iterm $row_bottom $row_top] x y side
+      if {$iterm ne $driver && $side ne "row" && $side ne $driver_side} {
+        lappend loads [list $iterm $x]
+      }
+    }
+    if {$driver_side eq "row" || ![llength $loads]} {
+      continue
+    }
+    set outside 1
+    foreach x [concat $driver_x [lmap load $loads {lindex $load 1}]] {
+      if {($x > $region_west && $x < $region_east) || $x < $row_west || $x > $row_east} {
+        set outside 0
+      }
+    }
+    if {$outside && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] [list $driver $driver_x $driver_side $loads $load_slew]
+    }
+  }
+
+  set lines {}
+  dict for {net_name detour} $nets {
+    lassign $detour driver driver_x driver_side loads load_slew
+    set far_side [expr {$driver_side eq "north" ? "south" : "north"}]
+    set near_y [dict get $channel_y $driver_side]
+    set far_y [dict get $channel_y $far_side]
+    set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+
+    # The climb through the top region keeps clear of its macros, and of the
+    # crowded rows beside the partitions.
+    set step [expr {$driver_x < $region_west ? 0.5 : -0.5}]
+    set climb_x [expr {$driver_x < $region_west ? $region_west + 6 : $region_east - 6}]
+    while {[eco_crosses_macro $climb_x $far_y $near_y $macros]} {
+      set climb_x [expr {$climb_x + $step}]
+      if {$climb_x <= $region_west || $climb_x >= $region_east} {
+        error "no way through the top region for $net_name"
+      }
+    }
+
+    # Repeaters at even steps along the way, placed from the loads back
+    set legs [list [expr {abs($load_x - $climb_x)}] [expr {abs($near_y - $far_y)}] [expr {abs($climb_x - $driver_x)}]]
+    set length [tcl::mathop::+ {*}$legs]
+    set segments [expr {int(ceil($length / $spacing))}]
+    set load_pins [lmap load $loads {get_pins [iterm_name [lindex $load 0]]}]
+    for {set i 1} {$i < $segments} {incr i} {
+      set along [expr {$length * $i / $segments}]
+      if {$along <= [lindex $legs 0]} {
+        set x [expr {$load_x + ($climb_x - $load_x) * $along / [lindex $legs 0]}]
+        set y $far_y
+      } elseif {$along <= [lindex $legs 0] + [lindex $legs 1]} {
+        set x $climb_x
+        set y [expr {$far_y + ($near_y - $far_y) * ($along - [lindex $legs 0]) / [lindex $legs 1]}]
+      } else {
+        set x [expr {$climb_x + ($driver_x - $climb_x) * ($along - [lindex $legs 0] - [lindex $legs 1]) / [lindex $legs 2]}]
+        set y $near_y
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
+        -buffer_name $prefix -net_name ${prefix}_net]
+      set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+    lappend lines [format "%s at %s ps goes round through the top region at x %.1f um: %.0f um, %d repeaters" \
+      $net_name $load_slew $climb_x $length [expr {$segments - 1}]]
+  }
+  return $lines
+}
+
+# A pin's place in um and its side of the partition row: north, south or row
+proc eco_pin_place {iterm row_bottom row_top} {
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set side row
+  if {$y > $row_top} {
+    set side north
+  } elseif {$y < $row_bottom} {
+    set side south
+  }
+  return [list $x $y $side]
+}
+
+proc eco_crosses_macro {x y0 y1 macros} {
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  foreach box $macros {
+    lassign $box west south east north
+    if {$x > $west && $x < $east && $high > $south && $low < $north} {
+      return 1
+    }
+  }
+  return 0
 }

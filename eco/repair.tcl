@@ -37,6 +37,14 @@ if {[info exists global_routing_setup]} {
   source $global_routing_setup
 }
 global_route -start_incremental
+
+# Where a level gives the cell, spacing and slew, nets across the partition
+# row go round through the top region.
+if {[info exists eco_channel_detour]} {
+  foreach line [eco_detour_channels {*}$eco_channel_detour eco_detour] {
+    utl::report "ECO: $line"
+  }
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # repair_design judged a 21-load net of the routed partition by its estimate

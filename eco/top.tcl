@@ -16,6 +16,11 @@ set eco_size_first 1
 # cost 30 ps of setup, so registers may be sized up too. Their clock pins stay
 # on the same tree nets.
 set eco_size_registers 1
+# The side channel's 161 um nets between the north and south channels read up
+# to 157 ps in the sixth trial, where no row holds a repeater, so those over
+# 40 ps go round through the top region with repeaters 50 um apart.
+source [file join [file dirname [info script]] .. flow top macro_roles.tcl]
+set eco_channel_detour {BUFx6f_ASAP7_75t_L 50 40}
 # Output ports over the limit on the base's extraction, such as scan_out[6]
 # at 106 ps, get repeaters 30 um apart.
 set eco_port_repeater {BUFx6f_ASAP7_75t_L 30}
