@@ -490,7 +490,9 @@ because it rewrites the wires that it reads. The repair then works in this order
    partitions' boundary paths up to 26 ps worse for setup and 25 ps worse for hold than
    their timing views do. The ready inputs were added once the beam's 10 fF load was taken
    off ``m_axis_beam_tready``, whose flat hold at FF in shift then read -8.6 ps on the base
-   top.
+   top. The scan inputs of ``core_clk``'s chains take the sample inputs' margin, since in
+   shift every register's mean arrival lies about 20 ps earlier and the top's sixth ECO
+   trial read -3.6 ps of flat hold from ``scan_in[8]``.
 #. The changed cells are legalized within 10 um while every other cell stays, the changed
    nets are routed again through incremental global and detailed routing, and the fill goes
    back in. Detailed routing stops after its iteration 10 (counted from 0). It passes over the whole die
@@ -764,15 +766,25 @@ finds no room steps down one drive of its family before it gets its old master b
 At the top, repair aims 8% under the limit, because the third trial read up to 6 ps more
 on its extraction than on the estimate that repair judged. The side channels hold no rows,
 so a net that runs their length (about 161 um from the north channel to the south one)
-cannot be repeated on the way, and from a ``BUFx12f`` on M7 such a net reads 108.6 ps at its
-far end. The ECO cannot mend these nets within its rules (see the ECO's run record).
+cannot be repeated on the way. On M7 such a net reads 70 to 84 ps at its far end alone,
+and up to 157 ps beside its neighbours, whose coupling adds 19 fF to its 20 fF. The ECO
+therefore sends every net between the north and south channels whose ends lie outside the
+top region, and whose far end reads over 40 ps, round through the top region. Before
+``repair_design``, a chain of ``BUFx6f`` repeaters 50 um apart is laid along the net's own
+channel to the top region, up or down the region's first column clear of its macros, and
+along the far channel to the loads. The way is about 410 um long in place of 161 um. Most
+of these nets are scan links and the scan enable. The one functional path among them, to
+the stream enables, kept about 157 ps of setup slack on placement estimates when the base
+top was tried. The channels at the die's west and east edges are left alone, because their
+wires run on M5 and read about 63 ps.
 
 Repair at the top also keeps the route repair's margins at the partition boundary (Clock
 trees). Flat timing reads paths into a partition up to 30 ps worse for setup than the
 partition's views do, and the third trial's new buffers left one such path at -24.6 ps in
 flat timing while the views read +4.4 ps. The partitions' clock pins therefore get 55 ps of
-setup uncertainty during repair. The sample inputs get -35 ps and the beam and delay ready
-inputs -20 ps of minimum input delay, because flat hold at FF in shift misses there first.
+setup uncertainty during repair. The sample inputs and the scan inputs of ``core_clk``'s
+chains get -35 ps and the beam and delay ready inputs -20 ps of minimum input delay,
+because flat hold at FF in shift misses there first.
 The ready inputs get less, because their paths also use most of their port budget for
 setup.
 
