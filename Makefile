@@ -125,9 +125,17 @@ route-top:
 
 # The routed top is repaired once more on its own extraction, in place of the
 # flow's fill step, which has no metal fill to add in this kit.
-finish-top:
+# Each step runs only when its input is newer, so that a resumed make signoff
+# does not repeat the route repair's hour of detailed routing.
+finish-top: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/5_route.spef: $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/route_extract.tcl RUN_LOG_NAME_STEM=6_0_route_extract
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.spef
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb
 	$(ORFS_TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
 # Hand-off views of the top: its abstract, its Liberty at each corner of the
@@ -490,7 +498,13 @@ $(ECO_CONSTRAINTS)/%.sdc: flow/constraints/%.sdc
 	  echo "$<: not every hold uncertainty and design max transition was tightened"; exit 1; fi
 	mv $@.new $@
 
-eco-subarray: $(ECO_SDCS)
+# The ECO steps, like the base's, run again only when an input is newer.
+ECO_SCRIPTS = eco/common.tcl eco/repair.tcl
+
+eco-subarray: $(ECO_SUBARRAY_RESULTS)/6_final.gds
+
+$(ECO_SUBARRAY_RESULTS)/6_final.gds: $(SUBARRAY_RESULTS)/6_final.odb $(SUBARRAY_RESULTS)/6_final.spef $(ECO_SDCS) \
+	  eco/subarray.tcl $(ECO_SCRIPTS)
 	$(ORFS_ECO_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/eco/subarray.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE_ODB=$(SUBARRAY_RESULTS)/6_final.odb ECO_BASE_SPEF=$(SUBARRAY_RESULTS)/6_final.spef \
 	  ECO_SDC=$(ECO_CONSTRAINTS)/dbf_subarray_func.sdc
@@ -498,7 +512,9 @@ eco-subarray: $(ECO_SDCS)
 
 # Timing views of the ECO partition for the top's ECO. Its outline and pins are
 # frozen, so its abstract must equal the base's, around which the top was built.
-eco-views-subarray: $(ECO_SDCS)
+eco-views-subarray: $(ECO_SUBARRAY_VIEWS)/dbf_subarray_fast.lib
+
+$(ECO_SUBARRAY_VIEWS)/dbf_subarray_fast.lib: $(ECO_SUBARRAY_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory write-views-subarray VIEW_SOURCE=6_final SUBARRAY_VIEWS=$(ECO_SUBARRAY_VIEWS) \
 	  FLOW_VARIANT=$(ECO_VARIANT) SDC_FILE=$(ECO_CONSTRAINTS)/dbf_subarray_func.sdc
 	@cmp $(SUBARRAY_VIEWS)/dbf_subarray.lef $(ECO_SUBARRAY_VIEWS)/dbf_subarray.lef \
@@ -507,7 +523,10 @@ eco-views-subarray: $(ECO_SDCS)
 # The top's ECO runs on the base top with the ECO partition's views and GDS,
 # since all four instances are one macro and the revision holds the ECO
 # partition in each.
-eco-top: $(ECO_SDCS)
+eco-top: $(ECO_TOP_RESULTS)/6_final.gds
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ECO_SUBARRAY_VIEWS)/dbf_subarray_fast.lib $(ECO_SDCS) \
+	  eco/top.tcl $(ECO_SCRIPTS)
 	$(ORFS_ECO_TOP) run RUN_SCRIPT=$(CURDIR)/eco/top.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_SDC=$(ECO_CONSTRAINTS)/dbf_top_func.sdc
