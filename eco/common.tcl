@@ -408,6 +408,42 @@ proc eco_place {changed max_displacement {check 1}} {
   }
 }
 
+# Placement of the changed cells
+# A new cell in a row full of other cells finds no gap within reach of its
+# place, so the fill is cleared further around the changed cells and the
+# placement tried again. A new buffer with no row within reach at all, such as
+# one that repair put midway along a side channel in the top's fifth ECO trial,
+# is taken out again, and its net keeps the loads it had. Returns the changed
+# cells that stay.
+proc eco_place_changed {changed room max_displacement before label} {
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {eco_place $changed $max_displacement} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return $changed
+    }
+    if {$room < $max_displacement} {
+      set room [expr {min(3 * $room, $max_displacement)}]
+      utl::report "$label: placement failed, [eco_make_room $changed $room] more fill cells removed within $room um"
+      continue
+    }
+    set unplaced [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log]
+    set names [lmap inst $changed {$inst getName}]
+    set removed [eco_remove_new_buffers [lmap {line name} $unplaced {set name}] $before]
+    if {![llength $removed]} {
+      error $message
+    }
+    utl::warn FLW 976 "$label: [llength $removed] new buffers found no row within reach and were taken out again: $removed"
+    set changed {}
+    foreach name $names {
+      if {$name ni $removed} {
+        lappend changed [[ord::get_db_block] findInst $name]
+      }
+    }
+  }
+}
+
 # Pins of a net, sorted
 proc eco_net_pins {net} {
   set pins {}
@@ -818,45 +854,42 @@ proc eco_detour_channels {cell spacing slew prefix} {
     }
   }
 
-  # Loads over the given slew, whose driver stands on the other side of the row
-  set_max_transition $slew [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set slew_report [sta::redirect_string_end]
-  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+  # Nets whose driver stands on the other side of the row from loads over the
+  # given slew
   set nets [dict create]
-  foreach line [split $slew_report "\n"] {
-    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $line -> pin_name load_slew]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
     }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
     lassign [eco_pin_place $driver $row_bottom $row_top] driver_x driver_y driver_side
+    if {$driver_side eq "row"} {
+      continue
+    }
     set loads {}
+    set xs [list $driver_x]
     foreach iterm [$net getITerms] {
       lassign [eco_pin_place $iterm $row_bottom $row_top] x y side
       if {$iterm ne $driver && $side ne "row" && $side ne $driver_side} {
         lappend loads [list $iterm $x]
+        lappend xs $x
       }
     }
-    if {$driver_side eq "row" || ![llength $loads]} {
-      continue
-    }
-    set outside 1
-    foreach x [concat $driver_x [lmap load $loads {lindex $load 1}]] {
+    set outside [llength $loads]
+    foreach x $xs {
       if {($x > $region_west && $x < $region_east) || $x < $row_west || $x > $row_east} {
         set outside 0
       }
     }
-    if {$outside && ![dict exists $nets [$net getName]]} {
-      dict set nets [$net getName] [list $driver $driver_x $driver_side $loads $load_slew]
+    if {!$outside} {
+      continue
+    }
+    set load_slew [tcl::mathfunc::max {*}[lmap load $loads {get_property [get_pins [iterm_name [lindex $load 0]]] slew_max}]]
+    if {$load_slew > $slew} {
+      dict set nets [$net getName] [list $driver $driver_x $driver_side $loads [format %.1f $load_slew]]
     }
   }
 

@@ -89,37 +89,7 @@ if {[info exists eco_resized_alone]} {
   set changed [eco_added $before]
 }
 
-# A new cell in a row full of other cells finds no gap within reach of its
-# place, so the fill is cleared further around the changed cells and the
-# placement tried again. A new buffer with no row within reach at all, such as
-# one that repair put midway along a side channel in the top's fifth trial, is
-# taken out again, and its net keeps the loads it had.
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {eco_place $changed $::env(ECO_MAX_DISPLACEMENT)} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$room < $::env(ECO_MAX_DISPLACEMENT)} {
-    set room [expr {min(3 * $room, $::env(ECO_MAX_DISPLACEMENT))}]
-    utl::report "ECO: placement failed, [eco_make_room $changed $room] more fill cells removed within $room um"
-    continue
-  }
-  set unplaced [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log]
-  set names [lmap inst $changed {$inst getName}]
-  set removed [eco_remove_new_buffers [lmap {line name} $unplaced {set name}] $before]
-  if {![llength $removed]} {
-    error $message
-  }
-  utl::warn FLW 976 "ECO: [llength $removed] new buffers found no row within reach and were taken out again: $removed"
-  set changed {}
-  foreach name $names {
-    if {$name ni $removed} {
-      lappend changed [[ord::get_db_block] findInst $name]
-    }
-  }
-}
+set changed [eco_place_changed $changed $room $::env(ECO_MAX_DISPLACEMENT) $before ECO]
 
 set reroute [eco_changed_nets $connections [eco_touched $before]]
 

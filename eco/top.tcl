@@ -17,10 +17,11 @@ set eco_size_first 1
 # on the same tree nets.
 set eco_size_registers 1
 # The side channel's 161 um nets between the north and south channels read up
-# to 157 ps in the sixth trial, where no row holds a repeater, so those over
-# 40 ps go round through the top region with repeaters 50 um apart.
+# to 157 ps in the sixth trial, where no row holds a repeater, so they go round
+# through the top region as in the route repair, which does the same for a
+# base built since.
 source [file join [file dirname [info script]] .. flow top macro_roles.tcl]
-set eco_channel_detour {BUFx6f_ASAP7_75t_L 50 40}
+set eco_channel_detour $::env(ROUTE_REPAIR_DETOUR)
 # Output ports over the limit on the base's extraction, such as scan_out[6]
 # at 106 ps, get repeaters 30 um apart.
 set eco_port_repeater {BUFx6f_ASAP7_75t_L 30}

@@ -192,6 +192,11 @@ export ROUTE_REPAIR_SLEW_MARGIN              = 10
 # driver, at most this far apart (um).
 export ROUTE_REPAIR_PORT_REPEATER            = BUFx6f_ASAP7_75t_L
 export ROUTE_REPAIR_PORT_REPEATER_SPACING    = 50
+# Nets between the north and south channels outside the top region whose far
+# end reads over 40 ps go round through the top region: repeater cell, spacing
+# (um) and slew (ps). Alone on M7, such a net reads 70 to 84 ps, over the ECO's
+# 80 ps with its margin, so the ECO revision keeps the same ways.
+export ROUTE_REPAIR_DETOUR                   = BUFx6f_ASAP7_75t_L 50 40
 export ROUTE_REPAIR_HOLD_MARGIN              = 5
 export ROUTE_REPAIR_SETUP_MARGIN             = 10
 export ROUTE_REPAIR_ROOM                     = 2

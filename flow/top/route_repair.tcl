@@ -53,6 +53,14 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 source [file join [file dirname [info script]] side_channels.tcl]
 global_route -start_incremental
 
+# Nets across the partition row
+# A net from the north channel to the south one outside the top region gets no
+# repeater on its 161 um along a side channel, where repair_design's buffers
+# find no row (eco/common.tcl), so it goes round through the top region.
+foreach line [eco_detour_channels {*}$::env(ROUTE_REPAIR_DETOUR) detour] {
+  utl::info FLW 977 "Route repair: $line"
+}
+
 # Slew, capacitance and fanout
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
 set ::eco_kept_masters {}
@@ -236,13 +244,9 @@ clear_boundary_margins $::env(CONSTRAINTS_SDC)
 set changed [eco_touched $before]
 set room $::env(ROUTE_REPAIR_ROOM)
 utl::info FLW 965 "Route repair: [llength $changed] cells added or changed, [eco_make_room $changed $room] fill cells removed around them"
-while {[catch {eco_place $changed $::env(ROUTE_REPAIR_MAX_DISPLACEMENT)} message]} {
-  if {$room >= $::env(ROUTE_REPAIR_MAX_DISPLACEMENT)} {
-    error $message
-  }
-  set room [expr {min(3 * $room, $::env(ROUTE_REPAIR_MAX_DISPLACEMENT))}]
-  utl::info FLW 966 "Route repair: placement failed, [eco_make_room $changed $room] more fill cells removed within $room um"
-}
+# The rebuilt top of the clean make signoff stopped here on two repair_design
+# buffers with no row within reach, which are now taken out again.
+set changed [eco_place_changed $changed $room $::env(ROUTE_REPAIR_MAX_DISPLACEMENT) $before "Route repair"]
 
 # Route
 # New cells join the supply nets before routing, so that the router sees
