@@ -38,6 +38,7 @@ eco-top, third trial          GDS           +4.4     0        +5.3 FF  not read 
 eco-top, fourth trial         route         -22.3    not read +3.2 FF  not read  0   586 touched
 eco-top, fifth trial          placement     not read not read not read not read  not not read
 eco-top, sixth trial          GDS           +2.1     0        +4.2 FF  not read  1   481 touched
+eco-top, seventh trial        route         not read not read not read not read  25  528 touched
 make signoff (partition)      GDS           +7.9     0        not read 0         0   not read
 ============================= ============= ======== ======== ======== ========= === ============
 

@@ -309,17 +309,57 @@ The fourth and fifth trials wrote no database and had no sign-off run. The sixth
 layout is pictured in ``pictures/dbf_top_eco_route.png`` (``make picture-route-eco-top``). The pending rows written from the sixth trial were not checked by
 a second signoff run.
 
+Seventh trial: the side channel's nets go round
+-----------------------------------------------
+
+The ECO may add cells, so the side channel's nets need no change of the base: a net from
+the north channel to the south one outside the top region can be led round through the top
+region, where rows stand. The seventh trial does that before ``repair_design`` for every
+such net whose far end reads over 40 ps (alone on M7 these nets read 70 to 84 ps, beside
+their neighbours up to 157 ps). A chain of ``BUFx6f`` repeaters 50 um apart runs along the
+net's own channel, down or up the top region at x 235.9 um (the first column clear of its
+SRAMs), and along the far channel to the loads. The scan inputs of ``core_clk``'s chains
+also took the sample inputs' 35 ps hold margin, for the sixth trial's flat hold miss on
+``scan_in[8]``. ``make eco-top NUM_CORES=10``::
+
+    ECO: 332 drivers sized up to 73.60000000000001 ps before repair
+    ECO: net22881 at 95.65 ps goes round through the top region at x 235.9 um: 411 um, 8 repeaters
+    ECO: net22872 at 88.29 ps goes round through the top region at x 235.9 um: 410 um, 8 repeaters
+    ... five more, from 79.05 down to 64.36 ps
+    [INFO RSZ-0038] Inserted 90 buffers in 90 nets.
+    [INFO RSZ-0032] Inserted 32 hold buffers.
+    [WARNING FLW-0976] ECO: 1 new buffers found no row within reach and were taken out again: wire23222
+    ECO: 766 nets to route again, around 528 touched cells
+
+Seven nets went round, four scan links, the scan enable's branch, ``scan_out[8]``'s link
+and the stream enables' data input. A scratch session on the same base, stopped after
+placement, read the stream enables' setup at +157.5 ps on placement estimates (+67.9 ps on
+the sixth trial), worst setup +10.1 ps and worst hold +5.2 ps.
+
+Detailed routing did not settle as the sixth trial's had::
+
+    iteration   0      1     2     3     4     5     6     7
+    trial 6     6,147  488   314   30    28    28    4     4
+    trial 7     9,409  768   484   109   95    95    25    25
+
+Every violation after the fourth iteration lay in the north channel just west of
+``u_sa1``'s north-east corner (x 216 to 221 um, y 162.7 to 166 um), where the channel's
+wires turn into the top region, among them the new chains' and the partition's own edge.
+The fifth iteration alone took 30 minutes on one thread. In its ninth iteration, 1 h 32 min
+into routing, the trial's router (25.3 GB) was ended by the kernel for want of memory: a CI
+run had been started beside it while the clean build's router, held at its start, kept its
+own memory. The trial wrote no database. Its figures above are all it gave.
+
 Next
 ----
 
-The ECO cannot mend the side channel's nets within its rules. A net that runs 161 um on
-the least M7 width reads about 75 ps from its wire alone, so no driver brings its far end
-under 80 ps, and the frozen floorplan gives the channel no row for a repeater. This is the
-base's to change: the registers that these nets feed (the stream enables in the south
-channel, and the scan links and scan enable that reach them) should be fed along the south
-channel or through the top region, where rows stand, or the side channels need rows. The
-router's last violation at ``u_sa1``'s north-east corner is always an M6 or M4 shape a few
-nanometres into the partition's obstruction from its 1.08 um edge strip. An abstract that
-obstructs the whole outline, or a thin routing obstruction along the obstruction's edge,
-would keep the top's wires out of that strip, and both are changes to the base. The detour
-of ``net18057`` should be read in the global route's guides before the next trial.
+The way round is now also a step of the route repair (``flow/top/route_repair.tcl``), so
+a base top built since leads its own nets across the partition row through the top region,
+and the ECO finds none left. The clean ``make signoff`` build is the first top to be
+repaired so (runs/make-signoff.rst). The ECO's router then still has to clear the north
+channel at ``u_sa1``'s north-east corner, where every routing run of the top has slowed and
+where the seventh trial's new wires made it slower. The strips that the partition's
+abstract leaves open inside its east and west edges take part in that corner's violations.
+Closing them to the ECO's global routing (a region adjustment on M1 to M6) has not been
+tried. The detour of ``net18057`` (sixth trial) has not been read in the
+global route's guides.

@@ -63,8 +63,26 @@ sign-off run has not been made yet, since that is a step of the whole ``make sig
 Top
 ---
 
-``make signoff`` on the clone of ``f83659f`` took up at the top's synthesis. It had not
-reached the top's routing when this record was written.
+``make signoff`` on the clone of ``f83659f`` took up at the top's synthesis and was ended in
+the top's detailed routing (2,860 violations after its second iteration), when the
+machine's runs were stopped.
+
+It was taken up again on the clone of ``bc34308`` with ``make signoff NUM_CORES=10
+SIGNOFF_CORES=10``, so that the rest would fit in fewer sessions. make found the partition
+built, but ``routed-views-subarray`` had no inputs of its own and wrote the partition's
+views again. The top's database stages read the partition's LEF, so the top started over
+from synthesis::
+
+    /opt/orfs/flow/scripts/flow.sh 1_synth synth_odb
+    /opt/orfs/flow/scripts/flow.sh 2_1_floorplan floorplan
+
+The partition's views are now written only when its routed database or parasitics are
+newer (``01efe92``), and the top's route extraction, route repair and final report, and
+the ECO steps, likewise (``d53675e``). The clone was brought to ``d53675e`` before the top's
+detailed routing began, so the route repair and the ECO steps run the scripts of that
+commit, and the whole top is built on 10 threads from synthesis on. Its detailed routing was held (SIGSTOP) at its start while the
+top's seventh ECO trial routed in the main build, since two routers of the top do not fit
+in the machine's 47 GB together.
 
 Not run
 -------
