@@ -475,6 +475,10 @@ top is repaired once more on its own extraction before its final report
 in this kit). The extraction runs in a session of its own (``flow/top/route_extract.tcl``),
 because it rewrites the wires that it reads. The repair then works in this order:
 
+#. Nets from the north channel to the south one outside the top region go round through
+   the top region on ``BUFx6f`` repeaters 50 um apart, as in the top's ECO (ECO revision),
+   since no row in a side channel holds a repeater and ``repair_design`` would put its
+   buffers there.
 #. Slew, capacitance and fanout, with 10% margin, and output ports still over the limit get
    repeaters at most 50 um apart on the line from their driver. Repair judges a changed net
    by its placement estimate, which had put ``scan_out[5]``'s last 106 um under the limit.
@@ -493,9 +497,9 @@ because it rewrites the wires that it reads. The repair then works in this order
    top. The scan inputs of ``core_clk``'s chains take the sample inputs' margin, since in
    shift every register's mean arrival lies about 20 ps earlier and the top's sixth ECO
    trial read -3.6 ps of flat hold from ``scan_in[8]``.
-#. The changed cells are legalized within 10 um while every other cell stays, the changed
-   nets are routed again through incremental global and detailed routing, and the fill goes
-   back in. Detailed routing stops after its iteration 10 (counted from 0). It passes over the whole die
+#. The changed cells are legalized within 10 um while every other cell stays, and a new
+   buffer that finds no row within reach is taken out again. The changed nets are routed
+   again through incremental global and detailed routing, and the fill goes back in. Detailed routing stops after its iteration 10 (counted from 0). It passes over the whole die
    whatever the number of changed nets, and once held a last violation for 27 more
    iterations of up to 15 minutes each, so whatever it leaves is named in the log and
    judged by the sign-off DRC item.
@@ -776,7 +780,8 @@ along the far channel to the loads. The way is about 410 um long in place of 161
 of these nets are scan links and the scan enable. The one functional path among them, to
 the stream enables, kept about 157 ps of setup slack on placement estimates when the base
 top was tried. The channels at the die's west and east edges are left alone, because their
-wires run on M5 and read about 63 ps.
+wires run on M5 and read about 63 ps. The route repair of the base does the same at the same
+slew, so a base built since leads these nets round itself.
 
 Repair at the top also keeps the route repair's margins at the partition boundary (Clock
 trees). Flat timing reads paths into a partition up to 30 ps worse for setup than the

@@ -23,17 +23,22 @@ constraints no longer put the beam outputs' 10 fF load on the input `m_axis_beam
 and since then our flat timing of that top misses hold at FF in shift by 8.6 ps there,
 while signoff's own timing is unchanged. The route repair now mends it, which takes effect
 when the top is built again.
-The top's ECO (`eco/top.tcl`) was tried three more times (runs/eco-top.rst). Its sixth
+The top's ECO (`eco/top.tcl`) has been tried seven times (runs/eco-top.rst). Its sixth
 trial meets the ECO's own rules (setup +2.1 ps at SS, hold +4.2 ps at FF at 10 ps of
 uncertainty, 0.93% of instances touched, largest move 1.78 um), and the scan shift passes
 on it. It leaves 7 pins over 80 ps, 1 router violation at `u_sa1`'s edge and a flat hold
-miss of 3.6 ps at FF in shift on `scan_in[8]`, which the ECO, repairing in the functional
-mode, does not see. Five of those pins end nets that run the 161 um length of a side channel, where the
-frozen floorplan gives no row for a repeater, so they need a change of the base. The ECO
-revision of the top is therefore not signed off.
-`make signoff` has been started from a clean checkout and has built the partition so far
-(runs/make-signoff.rst). `make views-top` now writes the top's own abstract, Liberty and
-constraints for the chip (doc/integration.rst). Open items are listed in `signoff/pending`.
+miss of 3.6 ps at FF in shift on `scan_in[8]`. Five of those pins end nets that run the
+161 um length of a side channel, where no row holds a repeater. The ECO and the route
+repair now lead such nets round through the top region, where rows stand, and give the
+core scan inputs the sample inputs' hold margin. The seventh trial, with both, ended in
+detailed routing for want of memory, with 25 violations left in the north channel at
+`u_sa1`'s corner, and wrote no database. The ECO revision of the top is therefore not
+signed off.
+`make signoff` is being run from a clean checkout (runs/make-signoff.rst). It has built
+the partition and routed the top. Its route repair first stopped on two repair buffers with
+no row within reach, which the repair now takes out again, and was then run again.
+`make views-top` writes the top's own abstract, Liberty and constraints for the chip
+(doc/integration.rst). Open items are listed in `signoff/pending`.
 
 **RTL freeze.** The RTL (`rtl/`, `macros/`) is frozen at commit `afab2ff`, the last one
 that changed it. Later RTL changes need a reason from a report, a review or a failing
