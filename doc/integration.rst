@@ -208,8 +208,9 @@ whose only markers lie on M4 plates inside the partitions that the command does 
 with the SRAMs' pins. This is a fault of the command, and the partition's own DRC on the
 same layout stands in. Our flat timing of the base top misses hold at FF in shift on
 ``m_axis_beam_tready`` since that input lost the beam outputs' load in the constraints, and
-the route repair that mends it has not run on a rebuilt top yet. The ECO top has signal
-nets over 80 ps that run the length of a side channel, where the frozen floorplan leaves no
-row for a repeater, and a router violation at the edge of ``u_sa1``. The command cannot
+the route repair that mends it has not run on a rebuilt top yet. The ECO top's last database has signal
+nets over 80 ps that run the length of a side channel, where no row holds a repeater, and a
+router violation at the edge of ``u_sa1``. Both repairs now lead such nets round through
+the top region, which no ECO database shows yet. The command cannot
 hold the ECO's 80 ps and 10 ps itself, so the ECO's constraint step and scripts hold them.
 ``signoff/pending`` holds the current list with its figures.
