@@ -619,17 +619,22 @@ proc route_violations {report} {
 proc eco_detailed_route {arguments} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= 3} {incr round} {
-    if {![catch {detailed_route {*}$arguments} message]} {
+    # The error that reaches Tcl holds only the message's number, so the pins
+    # are read from the router's log lines.
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     if {![string match *DRT-1231* $message]} {
       error $message
     }
     set nets {}
-    foreach word [regexp -all -inline {[^\s'\"(),]+} $message] {
-      set net [$block findNet $word]
+    foreach {line name} [regexp -all -inline -line {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $log] {
+      set net [$block findNet $name]
       if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
+        set iterm [$block findITerm $name]
         if {$iterm ne "NULL"} {
           set net [$iterm getNet]
         }
@@ -639,7 +644,7 @@ proc eco_detailed_route {arguments} {
       }
     }
     if {![llength $nets]} {
-      error "DRT-1231 names no net or pin that the database holds: $message"
+      error "DRT-1231 names no net or pin that the database holds: [regexp -all -inline -line {.*DRT-1231.*} $log]"
     }
     utl::warn FLW 951 "DRT-1231: rerouting [llength $nets] more nets"
     eco_destroy_wires $nets
