@@ -84,9 +84,42 @@ commit, and the whole top is built on 10 threads from synthesis on. Its detailed
 top's seventh ECO trial routed in the main build, since two routers of the top do not fit
 in the machine's 47 GB together.
 
+The top's route repair then stopped twice. First, in its placement, on two buffers that
+``repair_design`` had put where no row lies within the 10 um reach::
+
+    [INFO DPL-0035]  wire23045
+    [INFO DPL-0035]  wire23047
+    Error: route_repair.tcl, 245 DPL-0036
+
+The route repair now takes such buffers out again, as the ECO does, and leads the nets
+across the partition row round through the top region before ``repair_design`` (``cc29d1c``).
+Run again, it led five nets round (161.3, 160.8, 94.5, 79.1 and 76.9 ps at their far ends
+before), met setup at +10.7 ps under its margins after its setup repair, and placed every
+changed cell. Its detailed routing then stopped at the start::
+
+    [ERROR DRT-1231] Pin u_cma/u_square_re/carry_row\[25\]$_DFF_P_/SE does not have access point
+    Error: route_repair.tcl, 265 DRT-1231 names no net or pin that the database holds: DRT-1231
+
+The step that reroutes such a pin's net read the pin from the Tcl error, which holds only
+the message's number. It now reads the router's log lines (``a6b2342``), and the route
+repair was started a third time.
+
+Partition sign-off
+------------------
+
+While the top was repaired, the partition's sign-off ran in the clone by hand with the
+Makefile's command at 4 threads (``signoff run signoff/dbf_subarray.toml -j 4 --out
+build/signoff/dbf_subarray``, 38 minutes). ``make signoff`` runs it again in its turn::
+
+    figures: ... setup_slack_ns=0.007874 hold_slack_ns=0.002583 timed_endpoints=19532 ...
+    SIGNOFF PASS dbf_subarray: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Its lock item was not applicable in the clone, where signoff found nothing to compare the
+committed limits with.
+
 Not run
 -------
 
-The top's build, the ECO revision, the sign-off runs and our own checks of this run had not
-been reached. Layout pictures and report excerpts of the rebuilt levels follow once it has
-finished.
+The top's route repair, views and sign-off, the ECO revision and our own checks of this
+run had not been reached at the time of writing. Layout pictures and report excerpts of the
+rebuilt levels follow once it has finished.
