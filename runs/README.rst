@@ -39,13 +39,13 @@ eco-top, fourth trial         route         -22.3    not read +3.2 FF  not read 
 eco-top, fifth trial          placement     not read not read not read not read  not not read
 eco-top, sixth trial          GDS           +2.1     0        +4.2 FF  not read  1   481 touched
 eco-top, seventh trial        route         not read not read not read not read  25  528 touched
-make signoff (partition)      GDS           +7.9     0        not read 0         0   not read
+make signoff (partition)      GDS           +7.9     0        +2.6 FF  0         0   7,229 um2
 ============================= ============= ======== ======== ======== ========= === ============
 
 The routed rows are from ``signoff run`` on the final layout, where timing is extracted and
 every corner is judged alone; their DRC column is the router's own count. The split-tree row
 is the flow's own extraction of the routed top before its route repair, and the make signoff
-row the flow's own final report. The ECO rows give
+row's setup the flow's own final report (its hold and area are from its sign-off run). The ECO rows give
 the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
 are also signoff's.
 
