@@ -102,7 +102,14 @@ changed cell. Its detailed routing then stopped at the start::
 
 The step that reroutes such a pin's net read the pin from the Tcl error, which holds only
 the message's number. It now reads the router's log lines (``a6b2342``), and the route
-repair was started a third time.
+repair was started a third time. Its detailed routing met the same pin after its first
+iteration::
+
+    [ERROR DRT-1231] Pin u_cma/u_square_re/carry_row\[25\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0951] DRT-1231: rerouting 1 more nets
+
+and started again with that net's wires taken out. It was still routing at the time of
+writing. Why the pin has no access point was not read.
 
 Partition sign-off
 ------------------
