@@ -346,9 +346,9 @@ Every violation after the fourth iteration lay in the north channel just west of
 ``u_sa1``'s north-east corner (x 216 to 221 um, y 162.7 to 166 um), where the channel's
 wires turn into the top region, among them the new chains' and the partition's own edge.
 The fifth iteration alone took 30 minutes on one thread. In its ninth iteration, 1 h 32 min
-into routing, the trial's router (25.3 GB) was ended by the kernel for want of memory: a CI
-run had been started beside it while the clean build's router, held at its start, kept its
-own memory. The trial wrote no database. Its figures above are all it gave.
+into routing, the trial's router (25.3 GB) was ended by the kernel for want of memory. The
+clean build's router, which was to wait meanwhile, had run beside it all along (the stop
+signal reached its parent process only), and a CI run was then started beside both. The trial wrote no database. Its figures above are all it gave.
 
 Next
 ----

@@ -78,11 +78,14 @@ from synthesis::
 
 The partition's views are now written only when its routed database or parasitics are
 newer (``01efe92``), and the top's route extraction, route repair and final report, and
-the ECO steps, likewise (``d53675e``). The clone was brought to ``d53675e`` before the top's
-detailed routing began, so the route repair and the ECO steps run the scripts of that
-commit, and the whole top is built on 10 threads from synthesis on. Its detailed routing was held (SIGSTOP) at its start while the
-top's seventh ECO trial routed in the main build, since two routers of the top do not fit
-in the machine's 47 GB together.
+the ECO steps, likewise (``d53675e``). The clone was brought to ``d53675e`` while the top was
+routed, and to the commits named below before each start of its route repair. The whole
+top is built on 10 threads from synthesis on. Its detailed routing was meant to wait (SIGSTOP) while the top's
+seventh ECO trial routed in the main build, since two routers of the top do not fit in the
+machine's 47 GB together with anything else. The signal went to the router's parent
+process, not to the router, so both ran together (1 h 49 min of detailed routing here, on
+10 threads, 21.1 GB at its peak), and the ECO trial's router was the one that the kernel
+ended (runs/eco-top.rst).
 
 The top's route repair then stopped twice. First, in its placement, on two buffers that
 ``repair_design`` had put where no row lies within the 10 um reach::
