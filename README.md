@@ -35,8 +35,10 @@ detailed routing for want of memory, with 25 violations left in the north channe
 `u_sa1`'s corner, and wrote no database. The ECO revision of the top is therefore not
 signed off.
 `make signoff` is being run from a clean checkout (runs/make-signoff.rst). It has built
-the partition and routed the top. Its route repair first stopped on two repair buffers with
-no row within reach, which the repair now takes out again, and was then run again.
+the partition, whose sign-off run there says SIGNOFF PASS, and routed the top. The top's
+route repair stopped on two repair buffers with no row within reach, which it now takes out
+again, and then on a pin without access point that the rerouting step could not read from
+the error. Both are mended, and the route repair was running again at the time of writing.
 `make views-top` writes the top's own abstract, Liberty and constraints for the chip
 (doc/integration.rst). Open items are listed in `signoff/pending`.
 
