@@ -111,8 +111,11 @@ iteration::
     [ERROR DRT-1231] Pin u_cma/u_square_re/carry_row\[25\]$_DFF_P_/SE does not have access point
     [WARNING FLW-0951] DRT-1231: rerouting 1 more nets
 
-and started again with that net's wires taken out. It was still routing at the time of
-writing. Why the pin has no access point was not read.
+and started again with that net's wires taken out. The second start met the same pin
+after its second iteration (3,217 and then 1,496 violations) and began its third and last
+round, so rerouting the net does not cure the pin. Why the pin has no access point was not
+read; a cell that the repair placed beside it is the likely cause, and the step that
+reroutes the net would then have to move that cell instead.
 
 Partition sign-off
 ------------------
