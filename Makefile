@@ -292,8 +292,17 @@ gds-top:
 	$(MAKE) --no-print-directory finish-top
 	$(MAKE) --no-print-directory views-top
 
-signoff-subarray:
-	signoff run signoff/dbf_subarray.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dbf_subarray
+# A level's sign-off that passed is run again only when its database or a
+# committed file that the command reads is newer; signoff empties its folder
+# when it starts, so a run that fails leaves no mark and runs again. The GDS is
+# left out, since the flow merges it again from the database on every make.
+SIGNOFF_READS = $(shell find rtl macros tb tests model designs signoff flow/constraints -type f)
+signoff_passed = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) && touch $(2)/.passed
+
+signoff-subarray: $(SIGNOFF_OUT)/dbf_subarray/.passed
+
+$(SIGNOFF_OUT)/dbf_subarray/.passed: $(SUBARRAY_FINAL) $(SUBARRAY_RESULTS)/1_2_yosys.v $(SIGNOFF_READS)
+	$(call signoff_passed,signoff/dbf_subarray.toml,$(SIGNOFF_OUT)/dbf_subarray)
 
 signoff-top:
 	signoff run signoff/dbf_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dbf_top
@@ -537,8 +546,10 @@ ECO_TOP_VIEWS = $(WORK_HOME)/views/dbf_top_$(ECO_VARIANT)
 eco-views-top: $(ECO_SDCS)
 	$(call write_top_views,$(ORFS_ECO_TOP),$(ECO_TOP_VIEWS),$(ECO_CONSTRAINTS))
 
-signoff-eco-subarray: $(ECO_SDCS)
-	signoff run signoff/dbf_subarray_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dbf_subarray_eco
+signoff-eco-subarray: $(SIGNOFF_OUT)/dbf_subarray_eco/.passed
+
+$(SIGNOFF_OUT)/dbf_subarray_eco/.passed: $(ECO_SUBARRAY_RESULTS)/6_final.gds $(ECO_SDCS) $(SIGNOFF_READS)
+	$(call signoff_passed,signoff/dbf_subarray_eco.toml,$(SIGNOFF_OUT)/dbf_subarray_eco)
 
 signoff-eco-top: $(ECO_SDCS)
 	signoff run signoff/dbf_top_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dbf_top_eco

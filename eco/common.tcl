@@ -612,13 +612,92 @@ proc route_violations {report} {
   return $count
 }
 
+# A cell moved along its row by the fewest sites, up to the given number, to
+# a place that no other cell but fill holds; the fill there is removed (the
+# flow fills again after routing). Blocks and fixed cells stay. Returns the
+# move in sites, 0 where the cell stays.
+proc eco_shift_cell {inst max_sites} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    return 0
+  }
+  set box [$inst getBBox]
+  set row "NULL"
+  foreach candidate [$block getRows] {
+    set row_box [$candidate getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set row $candidate
+      break
+    }
+  }
+  if {$row eq "NULL"} {
+    return 0
+  }
+  set site [[$row getSite] getWidth]
+  set row_box [$row getBBox]
+  set x0 [expr {[$box xMin] - $max_sites * $site}]
+  set x1 [expr {[$box xMax] + $max_sites * $site}]
+  set blockers {}
+  set spacers {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1 || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
+    }
+    if {[[$other getMaster] getType] eq "CORE_SPACER"} {
+      lappend spacers $other
+    } else {
+      lappend blockers [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  set width [$box getDX]
+  for {set step 1} {$step <= $max_sites} {incr step} {
+    foreach sign {1 -1} {
+      set left [expr {[$box xMin] + $sign * $step * $site}]
+      set right [expr {$left + $width}]
+      if {$left < [$row_box xMin] || $right > [$row_box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $blockers {
+        if {[lindex $span 1] > $left && [lindex $span 0] < $right} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      foreach spacer $spacers {
+        set spacer_box [$spacer getBBox]
+        if {[$spacer_box xMax] > $left && [$spacer_box xMin] < $right} {
+          odb::dbInst_destroy $spacer
+        }
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $sign * $step * $site}] $y
+      return [expr {$sign * $step}]
+    }
+  }
+  return 0
+}
+
 # Detailed routing of the nets without wires. The router can stop with
-# DRT-1231 on a pin without an access point on a net that was not touched; the
-# wires of the nets named in the message are then destroyed too and the
-# router runs again.
+# DRT-1231 on a pin without an access point on a net that was not touched,
+# after any of its iterations. In the clean make signoff's route repair it met
+# the same pin again after that pin's net was routed anew, so rerouting the
+# net alone does not cure it. In each further round the cell that owns a named
+# pin is moved along its row by a few sites, which changes where its pins meet
+# the routing tracks, and the wires of all its nets are destroyed. A last round
+# destroys every signal wire and routes the whole block on its global route
+# guides.
 proc eco_detailed_route {arguments} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     # The error that reaches Tcl holds only the message's number, so the pins
     # are read from the router's log lines.
     utl::teeStringBegin
@@ -630,26 +709,47 @@ proc eco_detailed_route {arguments} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
-    set nets {}
-    foreach {line name} [regexp -all -inline -line {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $log] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $name]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
+    if {$round == 4} {
+      break
+    }
+    if {$round == 3} {
+      set nets {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
         }
       }
-      if {$net ne "NULL"} {
-        lappend nets $net
+      utl::warn FLW 953 "DRT-1231 again: every signal wire is destroyed and the block routed anew on its guides"
+      eco_destroy_wires $nets
+      continue
+    }
+    set nets [dict create]
+    foreach {line name} [regexp -all -inline -line {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $log] {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+        continue
+      }
+      set inst [$iterm getInst]
+      set shift [eco_shift_cell $inst 8]
+      utl::warn FLW 952 "DRT-1231 on $name: [$inst getName] moved by $shift sites along its row"
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
       }
     }
-    if {![llength $nets]} {
+    if {![dict size $nets]} {
       error "DRT-1231 names no net or pin that the database holds: [regexp -all -inline -line {.*DRT-1231.*} $log]"
     }
-    utl::warn FLW 951 "DRT-1231: rerouting [llength $nets] more nets"
-    eco_destroy_wires $nets
+    utl::warn FLW 951 "DRT-1231: rerouting [dict size $nets] more nets"
+    eco_destroy_wires [dict values $nets]
   }
-  error "detailed routing still stops with DRT-1231 after three rounds"
+  error "detailed routing still stops with DRT-1231 after every signal wire was routed anew"
 }
 
 # Cells added, resized and moved against the snapshot, written to the report
