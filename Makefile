@@ -387,8 +387,10 @@ check-flat-timing:
 # parasitics, a synthesized partition with too much SLVT, flow logs that count
 # hold buffers the database lacks, the top's outline taken as a partition's, a
 # partition taken as the top, IR drops that add up to 2.1%, a report without
-# the ir check, a missing netlist, a top netlist with one scan chain cut in
-# the middle, and a bump file with one feed point moved. A run whose other
+# the ir check, a missing netlist, shift constraints that give the scan inputs
+# no budget (so the chains' first scan inputs have no hold check), a top
+# netlist with one scan chain cut in the middle, and a bump file with one feed
+# point moved. A run whose other
 # inputs are missing would fail for that alone and prove nothing, so it counts
 # as a failure of this target.
 BAD_INPUTS = $(CURDIR)/build/bad_inputs
@@ -435,6 +437,9 @@ check-bad-inputs:
 	$(call expect_failure,ir_report,python3 flow/signoff/ir_sum.py $(BAD_INPUTS)/subarray.json $(BAD_INPUTS)/no_ir.json) \
 	$(call expect_failure,flat_timing,$(call flat_timing,slow,func,PARTITION_NETLIST=$(BAD_INPUTS)/missing.v,_bad), \
 	  $(SIGNOFF_OUT)/dbf_top/layout/final.v $(SIGNOFF_OUT)/dbf_top/parasitics/SS.spef $(SIGNOFF_OUT)/dbf_subarray/parasitics/SS.spef) \
+	sed 's/ scan_in\[[0-9]*\]//g' flow/constraints/dbf_top_shift.sdc > $(BAD_INPUTS)/no_scan_in_budget.sdc; \
+	$(call expect_failure,flat_timing_scan,$(call flat_timing,fast,shift,SIGNOFF_SDC=$(BAD_INPUTS)/no_scan_in_budget.sdc,_bad), \
+	  $(SIGNOFF_OUT)/dbf_top/layout/final.v $(SIGNOFF_OUT)/dbf_top/parasitics/FF.spef $(SIGNOFF_OUT)/dbf_subarray/parasitics/FF.spef) \
 	$(call expect_failure,scan_top,$(MAKE) --no-print-directory scan-top SCAN_BREAK=9 SCAN_WORK=$(BAD_INPUTS)/scan, \
 	  $(SCAN_ODB) $(SCAN_TOP_ODB)) \
 	sed '5s/, [0-9.]*\]/, 0.000]/' signoff/dbf_top_bumps.toml > $(BAD_INPUTS)/bumps.toml; \

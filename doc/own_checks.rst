@@ -135,6 +135,14 @@ Flat timing
    configuration, which has every threshold and all the memories. The top's parasitics are
    read first and the partition's then once for each instance with ``read_spef -path``. The
    slow corner is judged for setup and hold and the fast one for hold, in both modes.
+   In shift mode the constraints hold ``scan_en`` at 1, which opens every clock gate through
+   its test enable, but OpenSTA passes no clock edge through an ICG whose SE is held at 1,
+   so the registers behind the gates would go untimed: a probe on the partition's placed
+   database left 996 of its 4,597 scan inputs without a hold check. The script therefore
+   moves the constant from the port to every leaf pin that the port reaches through its
+   buffers, inverters and the partitions' ports, but the gates' test enables, which stay free
+   and pass the clock. It then fails unless every scan flop's scan input has a hold check
+   (a scan input tied off by a tie cell is counted apart).
 
 Limits
 ------
@@ -160,7 +168,9 @@ then the partition's own with one register clock pin cut out of its net, and ske
 file. SLVT gets the synthesized partition, which is 31% SLVT before repair.
 The hold check gets flow logs that count hold buffers which the database lacks, utilization
 the top's database, and channels a partition's. The IR sum gets drops of 0.5% and 1.6% and
-then a report without the ``ir`` check, flat timing a missing netlist, the top's scan
+then a report without the ``ir`` check, flat timing a missing netlist and then shift
+constraints that give the scan inputs no budget (so the chains' first scan inputs have no
+hold check), the top's scan
 simulation a netlist with one chain cut, and the bump check a file with one feed point
 moved. A run whose other inputs are missing would fail for that reason alone, so the target
 fails instead and names the missing files.

@@ -51,12 +51,79 @@ foreach inst $partitions {
   }
 }
 
+# Leaf pins that the scan enable port reaches through buffers, inverters and
+# the partitions' ports, each with the value that it takes when the port is 1.
+# A hierarchical pin's net inside the instance bears the port's name.
+proc scan_enable_loads {} {
+  set loads {}
+  set queue [list [list [get_nets scan_en] 1]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net value
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[get_property $pin is_hierarchical]} {
+        set inner [get_nets -quiet [get_full_name $pin]]
+        if {![llength $inner]} {
+          error "no net inside [get_full_name $pin]"
+        }
+        lappend queue [list $inner $value]
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set ref [get_property $cell ref_name]
+      if {[regexp {^(BUF|HB|INV)} $ref]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set next [get_nets -quiet -of_objects $output]
+        if {[llength $next]} {
+          lappend queue [list $next [expr {[string match INV* $ref] ? !$value : $value}]]
+        }
+        continue
+      }
+      lappend loads $pin $value
+    }
+  }
+  return $loads
+}
+
 # Constraints
 # The flow's SDC leaves scan_en free only while SCAN_EN_FREE is set.
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# In shift mode the constraints hold scan_en at 1, which opens every clock
+# gate through its test enable. OpenSTA passes no clock edge through an ICG
+# whose SE is held at 1, so the registers behind the gates would go untimed (a
+# probe on the partition's placed database left 996 of its 4,597 scan inputs
+# without a hold check). The constant is moved from the port to every leaf pin
+# that the port reaches but the gates' test enables, which stay free: the
+# gates then pass the clock and every scan flop takes its scan input.
+if {$mode eq "shift"} {
+  set held {0 {} 1 {}}
+  set gates 0
+  foreach {pin value} [scan_enable_loads] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr gates
+    } else {
+      dict lappend held $value $pin
+    }
+  }
+  if {!$gates} {
+    error "$name: scan_en reaches no clock gate's test enable"
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach value {0 1} {
+    if {[llength [dict get $held $value]]} {
+      set_case_analysis $value [dict get $held $value]
+    }
+  }
+  puts [format "%s: scan_en held at %d pins past its buffers, %d clock gates' test enables left free" \
+    $name [expr {[llength [dict get $held 0]] + [llength [dict get $held 1]]}] $gates]
+}
 
 # Parasitics of the top, then of each partition instance
 # Unlike the database scripts, this session keeps STA's divider for signoff's
@@ -122,6 +189,37 @@ if {![regexp {time 1ps} [sta::redirect_string_end]]} {
 }
 set checks [expr {$corner eq "slow" ? {max min} : {min}}]
 set failed 0
+
+# In shift mode every scan flop's scan input must be checked for hold.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+  set scan_inputs [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SI"]
+  set untimed {}
+  set tied 0
+  foreach pin $scan_inputs {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      continue
+    }
+    # A scan input tied off by a tie cell has no path to check.
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == output"] : {}}]
+    if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      incr tied
+      continue
+    }
+    lappend untimed [get_full_name $pin]
+  }
+  if {![llength $scan_inputs]} {
+    error "$name: no scan input found"
+  }
+  puts [format "%s: %d of %d scan inputs checked for hold, %d tied off" $name \
+    [expr {[llength $scan_inputs] - [llength $untimed] - $tied}] [llength $scan_inputs] $tied]
+  if {[llength $untimed]} {
+    puts "$name: scan inputs without a hold check, such as [lrange $untimed 0 4]"
+    set failed 1
+  }
+}
 foreach check $checks {
   set slack [sta::worst_slack_cmd $check]
   set label [expr {$check eq "max" ? "setup WNS" : "hold WHS"}]
