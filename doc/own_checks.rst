@@ -151,6 +151,10 @@ The partition's own clock tree is judged in the partition's run, where the SDC d
 ``core_clk`` with a BUFx2. At the top, the top's tree drives it, and no check judges the
 partition's first tree nets with that driver, not even flat timing, which judges slack only.
 
+Clock slew and skew keep the constraints as they are, so in shift mode they see no clock
+past a clock gate (see Flat timing); the functional mode judges the same clock wires and
+pins.
+
 Skew is reported within each clock. The skew between the ``core_clk`` and ``ctl_clk`` trees
 at the registers that cross between them is not reported, and the slack of those paths is
 left to ``signoff``.
