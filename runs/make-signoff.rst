@@ -130,6 +130,50 @@ build/signoff/dbf_subarray``, 38 minutes). ``make signoff`` runs it again in its
 Its lock item was not applicable in the clone, where signoff found nothing to compare the
 committed limits with.
 
+Second start, on a new machine
+------------------------------
+
+The machine on which the run above stood was replaced before it finished, and its build
+folder went with it. ``make signoff NUM_CORES=14 SIGNOFF_CORES=14`` was started again in a
+fresh clone of ``51c8867`` with an empty build folder, at 14 threads so that it needs fewer
+sessions. During the partition's placement the clone was brought to ``d664644`` (the
+DRT-1231 step that moves the cell, and the partition sign-off that a resumed run keeps);
+neither touches an input of a stage that had run. The partition built to GDS at the
+Makefile's targets:
+
+=================== ========== ============
+stage               time       peak memory
+=================== ========== ============
+synthesis           5 min      0.5 GB
+global placement    11 min     1.2 GB
+resizing            4 min      1.1 GB
+detailed placement  8 min      1.3 GB
+clock tree          9 min      1.5 GB
+global route        14 min     2.2 GB
+detailed route      34 min     20.6 GB
+final report        4 min      2.3 GB
+=================== ========== ============
+
+From the logs::
+
+    [INFO FLW-0942] Clock tree: core_clk port registers 187, worst -18.0 ps from the mean at SS, -8.2 at FF
+    [INFO FLW-0943] Clock tree: clock-path slew worst 78.8 ps at clkbuf_0_core_clk/A, 0 pins over 80 ps
+    [INFO DRT-0199]   Number of violations = 12643.      (first iteration)
+    [INFO DRT-0199]   Number of violations = 0.
+    finish report_worst_slack: worst slack max 8.33
+
+The tree's two summary lines are those of the build on 6 threads, while detailed routing
+started from another count and the final slack differs (+7.87 ps on 6 threads), so the
+layout does not repeat across thread counts.
+
+The partition's own sign-off and its ECO ran by hand in the clone while the top was built
+(``make signoff-subarray SIGNOFF_CORES=4``; ``make eco-subarray eco-views-subarray
+NUM_CORES=4``); ``make signoff`` finds them done when it comes to them. The partition's
+sign-off took 44 minutes on 4 threads, and its lock item applied in this clone::
+
+    figures: ... cell_area_um2=7229.3 ... setup_slack_ns=0.008327 hold_slack_ns=0.003048 timed_endpoints=19532 ...
+    SIGNOFF PASS dbf_subarray: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Not run
 -------
 
