@@ -174,6 +174,17 @@ sign-off took 44 minutes on 4 threads, and its lock item applied in this clone::
     figures: ... cell_area_um2=7229.3 ... setup_slack_ns=0.008327 hold_slack_ns=0.003048 timed_endpoints=19532 ...
     SIGNOFF PASS dbf_subarray: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+The partition's ECO took 87 minutes on 4 threads beside the top's placement, its views
+included, and met its rules; its sign-off (4 threads, 54 minutes beside the top's
+detailed routing) passes::
+
+    ECO: added 112, resized 50, moved 11 of 55195 instances, 0.29% touched, largest move 0.864 um
+    ECO after, slow: 0 pins over the slew limit (worst 0.0 ps), 0 hold misses (worst slack 26.1 ps)
+    ECO after, fast: 0 pins over the slew limit (worst 0.0 ps), 0 hold misses (worst slack 5.2 ps)
+    ECO after: setup slack 3.4 ps at slow
+    figures: ... cell_area_um2=7242 ... setup_slack_ns=0.003387 hold_slack_ns=0.005206 ...
+    SIGNOFF PASS dbf_subarray_eco: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+
 Not run
 -------
 

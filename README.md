@@ -34,11 +34,16 @@ core scan inputs the sample inputs' hold margin. The seventh trial, with both, e
 detailed routing for want of memory, with 25 violations left in the north channel at
 `u_sa1`'s corner, and wrote no database. The ECO revision of the top is therefore not
 signed off.
-`make signoff` is being run from a clean checkout (runs/make-signoff.rst). It has built
-the partition, whose sign-off run there says SIGNOFF PASS, and routed the top. The top's
-route repair stopped on two repair buffers with no row within reach, which it now takes out
-again, and then on a pin without access point that the rerouting step could not read from
-the error. Both are mended, and the route repair was running again at the time of writing.
+`make signoff` is being run from a clean checkout (runs/make-signoff.rst). Its first run
+was lost with the machine it ran on, before the top's route repair got past a pin without
+access point (DRT-1231) that rerouting the pin's net did not cure; the router's step now
+moves the pin's cell a few sites along its row and routes all its nets again. The second
+run, on 14 threads, has built the partition and its ECO revision to GDS, and both sign off
+there (SIGNOFF PASS; the partition at setup +8.3 ps and hold +3.0 ps). The top was in
+detailed routing at the time of writing. Our flat timing now times in shift mode the
+registers behind clock gates, which OpenSTA left without a clock while `scan_en` held the
+gates open (a fifth of the partition's scan inputs); the shift figures quoted here for the
+recorded tops came before that.
 `make views-top` writes the top's own abstract, Liberty and constraints for the chip
 (doc/integration.rst). Open items are listed in `signoff/pending`.
 
