@@ -40,12 +40,15 @@ eco-top, fifth trial          placement     not read not read not read not read 
 eco-top, sixth trial          GDS           +2.1     0        +4.2 FF  not read  1   481 touched
 eco-top, seventh trial        route         not read not read not read not read  25  528 touched
 make signoff (partition)      GDS           +7.9     0        +2.6 FF  0         0   7,229 um2
+make signoff 2 (partition)    GDS           +8.3     0        +3.0 FF  0         0   7,229 um2
+make signoff 2, partition ECO GDS           +3.4     0        +5.2 FF  not read  0   162 touched
 ============================= ============= ======== ======== ======== ========= === ============
 
 The routed rows are from ``signoff run`` on the final layout, where timing is extracted and
 every corner is judged alone; their DRC column is the router's own count. The split-tree row
 is the flow's own extraction of the routed top before its route repair, and the make signoff
-row's setup the flow's own final report (its hold and area are from its sign-off run). The ECO rows give
+row's setup the flow's own final report (its hold and area are from its sign-off run); the
+rows of make signoff's second run, on 14 threads, are from its sign-off runs. The ECO rows give
 the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
 are also signoff's.
 
