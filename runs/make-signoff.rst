@@ -185,9 +185,38 @@ detailed routing) passes::
     figures: ... cell_area_um2=7242 ... setup_slack_ns=0.003387 hold_slack_ns=0.005206 ...
     SIGNOFF PASS dbf_subarray_eco: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
 
+The top then built from synthesis on the routed partition's views (14 threads):
+
+=================== ========== ============
+stage               time       peak memory
+=================== ========== ============
+synthesis           4 min      0.5 GB
+floorplan           1 min      0.9 GB
+global placement    13 min     1.2 GB
+resizing            5 min      1.0 GB
+detailed placement  13 min     1.3 GB
+clock tree          19 min     1.8 GB
+global route        24 min     2.8 GB
+=================== ========== ============
+
+Global route read setup -0.91 ps. Detailed routing started at 20:57 and was still running
+at the time of writing, at 22.8 GB at its peak. Its violations by iteration::
+
+    16588 2984 2044 212 71 71 22 22 14 14 14 13 13 4 4 4 3 3 2 2 2 2 2 2 2 2 2 2 2 1 1 1
+
+Every violation from the 15th iteration on lies at ``u_sa1``'s north-east corner, where
+the partition's obstruction ends (x 220.17 to 220.42 um, y 162.68 to 163.44 um): M2, M3
+and M4 spacing to the obstruction and shorts with it of the top's nets ``net16226`` and
+``spec_data[90]``, and one M2 short between two top nets beside them, at the mouth of the
+1.08 um strip that the partition's abstract leaves open inside its east edge. The earlier tops' routing runs ended at the
+same corner (runs/eco-top.rst). The route repair reroutes the nets it changes and stops
+after its tenth iteration, and what it leaves goes to sign-off's routing item.
+
 Not run
 -------
 
-The top's route repair, views and sign-off, the ECO revision and our own checks of this
-run had not been reached at the time of writing. Layout pictures and report excerpts of the
-rebuilt levels follow once it has finished.
+In the second run, the top's detailed routing was still running at the time of writing.
+Its route repair, views and sign-off, the top's ECO and our own checks had not been
+reached. make takes up from the last finished stage if the build folder survives the
+stop. Layout pictures and report excerpts of the rebuilt levels follow once it has
+finished.
