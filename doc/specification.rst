@@ -732,8 +732,11 @@ again. Every other cell is locked while
 the new and resized cells are legalized, and gets its status back after. The wires of every
 net whose pins changed, which takes in pin swaps and the loads that a clone or buffer took
 over, and of every net of a touched cell are destroyed and routed again through incremental
-global routing and detailed routing. If the router stops with DRT-1231 on a pin without an access point, the
-nets that it names are routed again too. Fill goes back in, the layout is extracted, and the
+global routing and detailed routing. If the router stops with DRT-1231 on a pin without an
+access point, the cell that owns the pin moves by the fewest sites along its row, up to
+eight, to a place that only fill holds, and all its nets are routed again; this is tried
+twice, and a third stop destroys every signal wire and routes the whole block again on its
+global route guides. Fill goes back in, the layout is extracted, and the
 script writes ``6_1_fill.odb`` and its SDC. The flow's final report and GDS merge then make
 ``6_final.odb``, ``.v``, ``.spef`` and ``.gds`` of the variant.
 
