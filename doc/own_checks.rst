@@ -174,7 +174,8 @@ The hold check gets flow logs that count hold buffers which the database lacks, 
 the top's database, and channels a partition's. The IR sum gets drops of 0.5% and 1.6% and
 then a report without the ``ir`` check, flat timing a missing netlist and then shift
 constraints that give the scan inputs no budget (so the chains' first scan inputs have no
-hold check), the top's scan
+hold check; this input and the script's shift-mode steps have so far run only on a
+two-module netlist and the partition's placed database, not on a sign-off export), the top's scan
 simulation a netlist with one chain cut, and the bump check a file with one feed point
 moved. A run whose other inputs are missing would fail for that reason alone, so the target
 fails instead and names the missing files.
