@@ -296,7 +296,7 @@ gds-top:
 # committed file that the command reads is newer; signoff empties its folder
 # when it starts, so a run that fails leaves no mark and runs again. The GDS is
 # left out, since the flow merges it again from the database on every make.
-SIGNOFF_READS = $(shell find rtl macros tb tests model designs signoff flow/constraints -type f)
+SIGNOFF_READS = $(shell find rtl macros tb tests model designs signoff flow/constraints -type f -not -path '*/__pycache__/*')
 signoff_passed = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) && touch $(2)/.passed
 
 signoff-subarray: $(SIGNOFF_OUT)/dbf_subarray/.passed
