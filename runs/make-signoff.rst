@@ -199,24 +199,33 @@ clock tree          19 min     1.8 GB
 global route        24 min     2.8 GB
 =================== ========== ============
 
-Global route read setup -0.91 ps. Detailed routing started at 20:57 and was still running
-at the time of writing, at 22.8 GB at its peak. Its violations by iteration::
+Global route read setup -0.91 ps. Detailed routing took 2 h 9 min (23.4 GB at its peak)
+and ended with 0 violations after its 33rd iteration::
 
-    16588 2984 2044 212 71 71 22 22 14 14 14 13 13 4 4 4 3 3 2 2 2 2 2 2 2 2 2 2 2 1 1 1
+    16588 2984 2044 212 71 71 22 22 14 14 14 13 13 4 4 4 3 3 2 2 2 2 2 2 2 2 2 2 2 1 1 1 0
 
 Every violation from the 15th iteration on lies at ``u_sa1``'s north-east corner, where
 the partition's obstruction ends (x 220.17 to 220.42 um, y 162.68 to 163.44 um): M2, M3
 and M4 spacing to the obstruction and shorts with it of the top's nets ``net16226`` and
 ``spec_data[90]``, and one M2 short between two top nets beside them, at the mouth of the
 1.08 um strip that the partition's abstract leaves open inside its east edge. The earlier tops' routing runs ended at the
-same corner (runs/eco-top.rst). The route repair reroutes the nets it changes and stops
-after its tenth iteration, and what it leaves goes to sign-off's routing item.
+same corner (runs/eco-top.rst).
+
+The route extraction followed, and the route repair started on its figures and led eight
+side-channel nets round through the top region::
+
+    Route repair before, slow: 4 pins over the slew limit (worst 169.7 ps), 0 hold misses (worst slack 23.8 ps)
+    Route repair before, fast: 4 pins over the slew limit (worst 148.9 ps), 7 hold misses (worst slack -4.1 ps)
+    Route repair before: setup slack -30.8 ps at slow
+    [INFO FLW-0942] Route repair, before: core_clk port registers 83, worst +28.6 ps from the mean at SS, +19.4 at FF
+    [INFO FLW-0943] Route repair, before: clock-path slew worst 66.3 ps at clkbuf_macro_15302/Y, 0 pins over 80 ps
+    [INFO FLW-0977] Route repair: net21468 at 169.7 ps goes round through the top region at x 235.9 um: 414 um, 8 repeaters
+    ... seven more, from 165.9 down to 85.3 ps, one of them 627 um with 12 repeaters
 
 Not run
 -------
 
-In the second run, the top's detailed routing was still running at the time of writing.
-Its route repair, views and sign-off, the top's ECO and our own checks had not been
-reached. make takes up from the last finished stage if the build folder survives the
+In the second run, the top's route repair was running at the time of writing. The top's
+views and sign-off, the top's ECO and our own checks had not been reached. make takes up from the last finished stage if the build folder survives the
 stop. Layout pictures and report excerpts of the rebuilt levels follow once it has
 finished.

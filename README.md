@@ -39,8 +39,8 @@ was lost with the machine it ran on, before the top's route repair got past a pi
 access point (DRT-1231) that rerouting the pin's net did not cure; the router's step now
 moves the pin's cell a few sites along its row and routes all its nets again. The second
 run, on 14 threads, has built the partition and its ECO revision to GDS, and both sign off
-there (SIGNOFF PASS; the partition at setup +8.3 ps and hold +3.0 ps). The top was in
-detailed routing at the time of writing. Our flat timing now times in shift mode the
+there (SIGNOFF PASS; the partition at setup +8.3 ps and hold +3.0 ps). The top routed with 0
+violations and was in its route repair at the time of writing. Our flat timing now times in shift mode the
 registers behind clock gates, which OpenSTA left without a clock while `scan_en` held the
 gates open (a fifth of the partition's scan inputs); the shift figures quoted here for the
 recorded tops came before that.
