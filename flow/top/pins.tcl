@@ -24,4 +24,12 @@ set_io_pin_constraint -pin_names [get_ports {m_axis_beam_* dly_*}] \
   -region [format "top:%.3f-%.3f" $region_x1 $region_x2]
 
 # West edge
-set_io_pin_constraint -pin_names [get_ports {s_axil_* core_rst_n ctl_rst_n scan_*}] -region left:*
+# The scan pins sit beside the north channel, where every chain enters its
+# partition and the top's own chains end. Placed before stitching, when the
+# scan outputs are still tied low, the pin placer put scan_out[8] to [10] at
+# the edge's south end, and chain 8's last wire then crossed a side channel
+# and went round through the top region, 47.6 ps late in the functional mode.
+set north_channel_bottom [ord::dbu_to_microns [[[$block findInst u_sa0] getBBox] yMax]]
+set_io_pin_constraint -pin_names [get_ports scan_*] \
+  -region [format "left:%.3f-%.3f" $north_channel_bottom [ord::dbu_to_microns [$die yMax]]]
+set_io_pin_constraint -pin_names [get_ports {s_axil_* core_rst_n ctl_rst_n}] -region left:*
