@@ -56,9 +56,17 @@ route-subarray:
 finish-subarray:
 	$(ORFS_SUBARRAY) do-finish do-gds
 
-# The whole partition to GDS, each stage only when its inputs are newer
+# The whole partition to GDS, each stage only when its inputs are newer.
+# The flow's GDS merge depends on a phony tool check, so it ran on every make
+# and left a GDS that the partition's sign-off had not judged, which the top's
+# levels item then failed. The GDS is merged again only when the final
+# database is newer.
 final-subarray:
-	$(ORFS_SUBARRAY) finish
+	$(ORFS_SUBARRAY) $(SUBARRAY_LOGS)/6_report.log $(SUBARRAY_RESULTS)/6_final.v $(SUBARRAY_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory $(SUBARRAY_RESULTS)/6_final.gds
+
+$(SUBARRAY_RESULTS)/6_final.gds: $(SUBARRAY_RESULTS)/6_final.odb
+	$(ORFS_SUBARRAY) do-gds
 
 # One session for each corner of the views
 # Placed views let the top start early (SUBARRAY_VIEWS set to their folder);
@@ -292,16 +300,15 @@ gds-top:
 	$(MAKE) --no-print-directory finish-top
 	$(MAKE) --no-print-directory views-top
 
-# A level's sign-off that passed is run again only when its database or a
+# A level's sign-off that passed is run again only when its database, its GDS or a
 # committed file that the command reads is newer; signoff empties its folder
-# when it starts, so a run that fails leaves no mark and runs again. The GDS is
-# left out, since the flow merges it again from the database on every make.
+# when it starts, so a run that fails leaves no mark and runs again.
 SIGNOFF_READS = $(shell find rtl macros tb tests model designs signoff flow/constraints -type f -not -path '*/__pycache__/*')
 signoff_passed = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) && touch $(2)/.passed
 
 signoff-subarray: $(SIGNOFF_OUT)/dbf_subarray/.passed
 
-$(SIGNOFF_OUT)/dbf_subarray/.passed: $(SUBARRAY_FINAL) $(SUBARRAY_RESULTS)/1_2_yosys.v $(SIGNOFF_READS)
+$(SIGNOFF_OUT)/dbf_subarray/.passed: $(SUBARRAY_FINAL) $(SUBARRAY_RESULTS)/6_final.gds $(SUBARRAY_RESULTS)/1_2_yosys.v $(SIGNOFF_READS)
 	$(call signoff_passed,signoff/dbf_subarray.toml,$(SIGNOFF_OUT)/dbf_subarray)
 
 signoff-top:
