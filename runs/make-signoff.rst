@@ -222,6 +222,77 @@ side-channel nets round through the top region::
     [INFO FLW-0977] Route repair: net21468 at 169.7 ps goes round through the top region at x 235.9 um: 414 um, 8 repeaters
     ... seven more, from 165.9 down to 85.3 ps, one of them 627 um with 12 repeaters
 
+The repair then added 245 hold buffers, sized 15 cells for setup and routed 289 nets again.
+Its detailed routing stopped at its cap of ten iterations with two violations left, both in
+the strip inside ``u_sa1``'s east edge::
+
+    violations after each iteration: 1321 222 209 15 11 9 9 3 3 2 2
+    [WARNING FLW-0971] Route repair: detailed routing left 2 violations after its iteration 10
+    Route repair after, fast: 0 pins over the slew limit (worst 0.0 ps), 0 hold misses (worst slack 3.6 ps)
+    Route repair after: setup slack -12.9 ps at slow
+
+The repair's closing figure of -12.9 ps is not what a fresh session reads on the same
+database and the repair's own extraction (-47.6 ps, to ``scan_out[8]``). The final report
+reads -55.52 ps and signoff -49.2 ps on that path. The difference between the sessions was
+not looked into. The top's views followed, and its signoff run (14 threads, 28 minutes)
+fails::
+
+    FAIL  slack        35 of 36 items passed
+            fail output_setup/func/SS: -0.049163 ns (at least 0), u_delay/slope_im[0][0]$_DFFE_PP_/QN to scan_out[8]
+    FAIL  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M3: 1 ...: VDD and net17977 at 220.882 163.350 um
+            fail rules/Short/M6: 1 ...: inst:u_sa1 and u_sum/net15822 at 220.343 162.320 um
+    FAIL  levels       0 of 1 items passed
+            fail dbf_subarray: no run of its own has judged this GDS
+    FAIL  record       14 of 16 items passed
+            fail power_mw: 54.174, recorded as 293.21 (within 5.86)
+    figures: ... cell_area_um2=6772.5 ... setup_slack_ns=-0.049163 hold_slack_ns=0.003629 timed_endpoints=20152 ...
+    SIGNOFF FAIL dbf_top (not signed off): 25 passed; failed: routing, slack, levels, record; open: drc
+
+Electrical, clocks, equivalence, LVS, IR drop, power, the gate-level runs, the bench,
+coverage and mutants pass. drc fails on M4.W.3 alone inside the partitions (3,623 markers),
+the command's fault listed in ``signoff/pending``.
+
+Three causes, each now changed in the flow:
+
+* ``scan_out[8]`` to ``[10]`` were placed at the south end of the west edge, because the
+  pin placer runs before scan stitching, when those outputs are still tied low. Chain 8
+  ends in ``u_delay`` in the top region, so its last wire ran west along the north channel,
+  down the side channel between ``u_sa0`` and ``u_sa1`` and west along the south channel.
+  The route repair led it round through the top region (eight repeaters), which cost the
+  path its slack in the functional mode. The scan pins now stay within the north channel's
+  span of the west edge (``flow/top/pins.tcl``), where every chain enters its partition. A
+  placement at 1 thread put all 23 of them at y = 162.8 to 165.9 um.
+* Both routing misses, and every late violation of the base routing, lie in the strip of
+  about 1 um inside ``u_sa1``'s east edge that the partition's abstract leaves open on
+  M1 to M6. The top's M5 and M6 straps also cross that strip. The strips of every partition
+  are now closed by routing obstructions on M1 to M6 between the straps, before global
+  routing (``flow/top/side_channels.tcl``; 304 obstructions on this top's tree database).
+* The partition's GDS was merged again at the start of this make, after the partition's
+  signoff run had judged the earlier one, because the flow's merge depends on a phony
+  tool check. levels then failed, and the top's power counted the top alone. make now
+  merges the partition's GDS only when its final database is newer.
+
+The stream-enable registers of ``u_sa0`` and ``u_sa1`` stand in the south channel beside
+their streams' pins, so their data, scan links and scan enable still cross from the north
+(six of the eight nets that the repair led round). Those paths met timing here.
+
+Our own checks on this top::
+
+    XSTATE PASS: 0 unknown control output samples in 2500 cycles after reset (limit 0)
+    clock slew dbf_top func slow: worst 66.3 ps at clkbuf_macro_15302/Y, 0 of 6747 pins over the limit of 80 ps
+    hold buffers dbf_top: 3.61% of 6773 um2 of standard cells ..., limit 8%
+    channels dbf_top: widest 8.00 um, 0 of 14 channels over the limit of 8 um
+    ir sum VDD: dbf_subarray 0.245% + dbf_top 0.716% = 0.961% of the supply, limit 2%: pass
+    flat timing func slow: setup WNS -73.0 ps over 4 partition instances, limit 0
+    flat timing shift slow: 23049 of 23049 scan inputs checked for hold, 0 tied off
+    flat timing shift fast: hold WHS 3.0 ps over 4 partition instances, limit 0
+
+The flat setup miss is the same path to ``scan_out[8]``. In shift mode every scan input of
+the exported netlists now has a hold check, and hold passes at FF, so the shift-mode miss on
+``m_axis_beam_tready`` of the earlier top is gone with the route repair's ready margin.
+SLVT share, utilization, channel widths and clock-path slew at every corner and mode pass.
+
 Not run
 -------
 
