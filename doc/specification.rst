@@ -452,7 +452,8 @@ the region free for logic.
 Each subarray's stream pins lie on the south edge under its partition (``flow/top/pins.tcl``).
 The beam and delay ports are on the north edge over the top region, and the two clocks are in
 an 8 um window at the middle of that edge, from 252.14 to 260.14 um. AXI4-Lite, the resets and
-scan are on the west edge. The top routes signals on M2 to M7. Over a partition only M7 is
+scan are on the west edge, the scan pins within the north channel's 8 um, where every chain
+enters its partition and the top's own chains end. The top routes signals on M2 to M7. Over a partition only M7 is
 open, so most wires between the partitions and the top region run in the north channel. M8
 and M9 carry the supply mesh alone.
 
@@ -467,7 +468,12 @@ channels between partitions, with the open strips along the partitions' edges, t
 get routing obstructions on M3, and on M5 between the grid's straps, which both routers and
 every later repair keep (``flow/top/side_channels.tcl``). The channels at the die's west
 and east edges only hold those layers back in global routing, since the wires from the west
-pins run along the west one.
+pins run along the west one. The partition's abstract obstructs M1 to M6 only from about
+1 um inside its east and west edges, and the top's router used that strip inside
+``u_sa1``'s east edge beside the top region. Every routing run of the top ended there on
+shorts a few nanometres into the partition's obstruction, so the strips of every partition
+get routing obstructions on all six layers, between the grid's straps, and only M7 runs
+over a partition.
 
 Routing moves clock arrivals and slews away from the global route's estimate, so the routed
 top is repaired once more on its own extraction before its final report

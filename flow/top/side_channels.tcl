@@ -72,20 +72,80 @@ foreach channel $edge_channels {
   }
 }
 
-# Obstructions stop 1 um short of the channel's ends, clear of the pins at the
-# partitions' corners, and keep this far from a strap, less than a wire and
-# its two spacings, so that no wire fits beside one.
-set strap_clearance 0.048
-set end_clearance 1.0
+# Obstructions keep this far from a strap, less than a wire and its two
+# spacings, so that no wire fits beside one. On a layer of the grid they fill
+# only the gaps between its straps, across the layer's direction.
+set strap_clearance [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
+
+proc obstruct_between_straps {layer x1 y1 x2 y2 clearance} {
+  set block [ord::get_db_block]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+          continue
+        }
+        if {$vertical} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        } else {
+          lappend straps [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  # Gaps run across the layer's direction.
+  if {$vertical} {
+    set low $x1
+    set high $x2
+  } else {
+    set low $y1
+    set high $y2
+  }
+  set gaps {}
+  set start $low
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap strap_min strap_max
+    set end [expr {$strap_min - $clearance}]
+    if {$end > $start} {
+      lappend gaps [list $start $end]
+    }
+    set start [expr {max($start, $strap_max + $clearance)}]
+  }
+  if {$high > $start} {
+    lappend gaps [list $start $high]
+  }
+  foreach gap $gaps {
+    lassign $gap start end
+    if {$vertical} {
+      odb::dbObstruction_create $block $layer $start $y1 $end $y2
+    } else {
+      odb::dbObstruction_create $block $layer $x1 $start $x2 $end
+    }
+  }
+  return [llength $gaps]
+}
+
+# Routing obstructions already in the database come from an earlier stage.
 set existing 0
 foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $::env(GRT_SIDE_CHANNEL_CLOSED)} {
+  if {[[$obstruction getBBox] getTechLayer] ne "NULL"} {
     incr existing
   }
 }
+
+# Channel obstructions stop 1 um short of the channel's ends, clear of the pins
+# at the partitions' corners.
+set end_clearance 1.0
 set created 0
 if {$existing == 0} {
   foreach channel $channels {
@@ -95,40 +155,52 @@ if {$existing == 0} {
     set x1 [expr {round($x1 * $dbu)}]
     set x2 [expr {round($x2 * $dbu)}]
     foreach layer_name $::env(GRT_SIDE_CHANNEL_CLOSED) {
-      set layer [$tech findLayer $layer_name]
-      set straps {}
-      foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-          continue
-        }
-        foreach swire [$net getSWires] {
-          foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $layer} {
-              continue
-            }
-            if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
-              continue
-            }
-            lappend straps [list [$box xMin] [$box xMax]]
-          }
-        }
-      }
-      set clearance [expr {round($strap_clearance * $dbu)}]
-      set start $x1
-      foreach strap [lsort -integer -index 0 $straps] {
-        lassign $strap strap_min strap_max
-        set end [expr {$strap_min - $clearance}]
-        if {$end > $start} {
-          odb::dbObstruction_create $block $layer $start $y1 $end $y2
-          incr created
-        }
-        set start [expr {max($start, $strap_max + $clearance)}]
-      }
-      if {$x2 > $start} {
-        odb::dbObstruction_create $block $layer $start $y1 $x2 $y2
-        incr created
-      }
+      incr created [obstruct_between_straps [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 $strap_clearance]
     }
   }
 }
 utl::info FLW 953 "Global route: $::env(GRT_SIDE_CHANNEL_CLOSED) closed between partitions by $created obstructions ($existing there before): [join [lmap channel $channels {format "%.2f to %.2f um" [lindex $channel 0] [lindex $channel 2]}] {, }]; held back at the edges: [join [lmap channel $edge_channels {format "%.2f to %.2f um" [lindex $channel 0] [lindex $channel 2]}] {, }]"
+
+# Partition edge strips
+# Only M7 is open to the top over a partition, but the abstract leaves a strip
+# of about 1 um inside the east and west edges open on the partition's own
+# layers. The top's router used u_sa1's east strip beside the top region, and
+# every routing run of the top ended on shorts and spacing misses a few
+# nanometres into the obstruction there. Each strip is closed on every layer
+# that the abstract obstructs, over the partition's full height.
+set created 0
+if {$existing == 0} {
+  foreach inst $instances {
+    set box [$inst getBBox]
+    set layers [dict create]
+    foreach obstruction [$master getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+        continue
+      }
+      set name [$layer getName]
+      if {[dict exists $layers $name]} {
+        lassign [dict get $layers $name] low high
+        dict set layers $name [list [expr {min($low, [$obstruction xMin])}] [expr {max($high, [$obstruction xMax])}]]
+      } else {
+        dict set layers $name [list [$obstruction xMin] [$obstruction xMax]]
+      }
+    }
+    dict for {name span} $layers {
+      lassign $span low high
+      # A mirrored instance has its strips swapped.
+      if {[$inst getOrient] in {MY R180 MXR90 R270}} {
+        lassign [list [expr {[$master getWidth] - $high}] [expr {[$master getWidth] - $low}]] low high
+      }
+      set layer [$tech findLayer $name]
+      set x_origin [$box xMin]
+      if {$low > 0} {
+        incr created [obstruct_between_straps $layer $x_origin [$box yMin] [expr {$x_origin + $low}] [$box yMax] $strap_clearance]
+      }
+      if {$x_origin + $high < [$box xMax]} {
+        incr created [obstruct_between_straps $layer [expr {$x_origin + $high}] [$box yMin] [$box xMax] [$box yMax] $strap_clearance]
+      }
+    }
+  }
+}
+utl::info FLW 957 "Global route: partition edge strips closed by $created obstructions"
