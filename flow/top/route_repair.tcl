@@ -21,6 +21,18 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner [need_file $::env(RESULTS_DIR)/5_route.spef]
 }
 
+# Port budgets count from the register whose clock arrives nearest the clock's
+# mean, which the constraints choose when they are read. They are read again
+# whenever the arrivals have changed, as signoff reads them on the final
+# layout. Read once before the repair, they kept a register that the repair's
+# clock moves made 34.7 ps late, and the repair's figures on port paths were
+# that much too kind (-12.9 ps where signoff found -49.2 ps).
+proc read_constraints_again {} {
+  read_sdc $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+}
+read_constraints_again
+
 # The SRAMs keep the tree stage's hold margin at their clock pins.
 macro_hold_margin $::env(MACRO_HOLD_MARGIN)
 
@@ -222,6 +234,7 @@ dict for {net_name pins} [clock_slew_over $::env(ROUTE_REPAIR_CLOCK_SLEW)] {
 # Timing
 # The boundary margins are described with their procedures in the ECO's
 # common steps.
+read_constraints_again
 set_boundary_margins $::env(ROUTE_REPAIR_PARTITION_SETUP_UNCERTAINTY) $::env(ROUTE_REPAIR_STREAM_HOLD_MARGIN) \
   $::env(ROUTE_REPAIR_READY_HOLD_MARGIN)
 report_figures "with the repair's margins"
@@ -289,6 +302,7 @@ write_spef $::env(RESULTS_DIR)/6_1_fill.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
 }
+read_constraints_again
 report_figures after
 utl::info FLW 968 [format "Route repair: %d cells added or changed, %d clock buffers added, %d clock drivers sized up, %d port register units moved" \
   [llength $touched] $clock_buffers $clock_drivers $moved_units]
