@@ -479,7 +479,10 @@ Routing moves clock arrivals and slews away from the global route's estimate, so
 top is repaired once more on its own extraction before its final report
 (``flow/top/route_repair.tcl``, in place of the flow's fill step, which adds no metal fill
 in this kit). The extraction runs in a session of its own (``flow/top/route_extract.tcl``),
-because it rewrites the wires that it reads. The repair then works in this order:
+because it rewrites the wires that it reads. The port budgets count from the register whose
+clock arrives nearest the clock's mean, which the constraints choose when they are read, so
+the repair reads them again once the routed parasitics are in, after its clock moves and
+after its final extraction. The repair then works in this order:
 
 #. Nets from the north channel to the south one outside the top region go round through
    the top region on ``BUFx6f`` repeaters 50 um apart, as in the top's ECO (ECO revision),

@@ -42,13 +42,18 @@ eco-top, seventh trial        route         not read not read not read not read 
 make signoff (partition)      GDS           +7.9     0        +2.6 FF  0         0   7,229 um2
 make signoff 2 (partition)    GDS           +8.3     0        +3.0 FF  0         0   7,229 um2
 make signoff 2, partition ECO GDS           +3.4     0        +5.2 FF  not read  0   162 touched
+make signoff 2 (top)          GDS           -49.2    -0.05    +3.6 FF  0         2   6,773 um2
+scan pins and strips (top)    global route  +0.5     0        not read 0         not not read
 ============================= ============= ======== ======== ======== ========= === ============
 
 The routed rows are from ``signoff run`` on the final layout, where timing is extracted and
 every corner is judged alone; their DRC column is the router's own count. The split-tree row
 is the flow's own extraction of the routed top before its route repair, and the make signoff
 row's setup the flow's own final report (its hold and area are from its sign-off run); the
-rows of make signoff's second run, on 14 threads, are from its sign-off runs. The ECO rows give
+rows of make signoff's second run, on 14 threads, are from its sign-off runs (the top's
+overflow is its global route's, and its DRC the route repair's router count). The scan pins
+and strips row is the flow's global route report of the top built at 1 thread with those
+two changes (runs/make-signoff.rst). The ECO rows give
 the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
 are also signoff's.
 

@@ -233,8 +233,14 @@ the strip inside ``u_sa1``'s east edge::
 
 The repair's closing figure of -12.9 ps is not what a fresh session reads on the same
 database and the repair's own extraction (-47.6 ps, to ``scan_out[8]``). The final report
-reads -55.52 ps and signoff -49.2 ps on that path. The difference between the sessions was
-not looked into. The top's views followed, and its signoff run (14 threads, 28 minutes)
+reads -55.52 ps and signoff -49.2 ps on that path. The port budgets count from a register
+that the constraints choose, when they are read, as the one nearest the clock's mean
+arrival. The repair read them on the routed database, where that was
+``u_csr/cfg_modulus[4]``; on the repaired database that register's clock arrives at
+583.2 ps against 548.5 ps for ``u_cma/u_square_im/product[23]``, which a fresh session
+chooses. The 34.7 ps between them is the whole difference, so the repair's own figures on
+port paths were 34.7 ps optimistic, and its setup repair saw less to mend than there was.
+The route repair now reads the constraints again after the routed parasitics, after its clock moves and after its final extraction (a second read in a session on this database gave -49.35 ps). It has not run whole since. The top's views followed, and its signoff run (14 threads, 28 minutes)
 fails::
 
     FAIL  slack        35 of 36 items passed
@@ -292,6 +298,28 @@ The flat setup miss is the same path to ``scan_out[8]``. In shift mode every sca
 the exported netlists now has a hold check, and hold passes at FF, so the shift-mode miss on
 ``m_axis_beam_tready`` of the earlier top is gone with the route repair's ready margin.
 SLVT share, utilization, channel widths and clock-path slew at every corner and mode pass.
+The scan shift simulation at 100 MHz passes through the partition's two chains and all 11
+of the top's chains::
+
+    chain 0 on core_clk: 2299 flops, 7025 shifts, 4951 bits checked at scan_out, 0 wrong
+    chain 8 on core_clk: 2291 flops, 7025 shifts, 4959 bits checked at scan_out, 0 wrong
+    chain 10 on ctl_clk: 80 flops, 4886 shifts, 7170 bits checked at scan_out, 0 wrong
+
+The top with both changes
+-------------------------
+
+The top was built again from synthesis to global routing in the main build folder from
+the files of commit ``d710a12``, on 1 thread beside the second run, with the routed
+partition's views of the second run. The pin placer put all 23 scan pins at y = 162.8 to 165.9 um, the grid
+left 304 obstructions in the partitions' strips, and global routing found no overflow::
+
+    [INFO FLW-0957] Global route: partition edge strips closed by 304 obstructions
+    Total          3085625        492437           15.96%             0 /  0 /  0
+    worst slack max 0.52
+
+The second run's global route read -0.91 ps on 14 threads; layouts differ across thread
+counts, so the two figures are not a like-for-like comparison. This top has not been
+routed yet.
 
 Not run
 -------
