@@ -43,6 +43,7 @@ make signoff (partition)      GDS           +7.9     0        +2.6 FF  0        
 make signoff 2 (partition)    GDS           +8.3     0        +3.0 FF  0         0   7,229 um2
 make signoff 2, partition ECO GDS           +3.4     0        +5.2 FF  not read  0   162 touched
 make signoff 2 (top)          GDS           -49.2    -0.05    +3.6 FF  0         2   6,773 um2
+make signoff 2, top ECO       route         -17.6    not read +3.9 FF  not read  0   701 touched
 scan pins and strips (top)    global route  +0.5     0        not read 0         not not read
 ============================= ============= ======== ======== ======== ========= === ============
 

@@ -305,13 +305,46 @@ of the top's chains::
     chain 8 on core_clk: 2291 flops, 7025 shifts, 4959 bits checked at scan_out, 0 wrong
     chain 10 on ctl_clk: 80 flops, 4886 shifts, 7170 bits checked at scan_out, 0 wrong
 
+ECO steps of the second run
+---------------------------
+
+The partition's ECO and its views were found done. The top's ECO (``make eco-top``, 14
+threads, about 2 hours, 1 h 56 min of it detailed routing at 26.4 GB peak) ran on the second run's top::
+
+    ECO before, slow: 372 pins over the slew limit (worst 117.7 ps), 0 hold misses (worst slack 15.1 ps)
+    ECO before: setup slack -47.6 ps at slow
+    ECO: 382 drivers sized up to 73.60000000000001 ps before repair
+    ECO: scan_out[2] at 116.37 ps gets 5 repeaters over 138 um      (and five more scan outputs)
+    [WARNING FLW-0976] ECO: 1 new buffers found no row within reach and were taken out again: wire23180
+    violations after each iteration: 8612 1215 911 591 519 415 322 297 297 297 296 183 154 154 3 3 0
+    ECO after, slow: 30 pins over the slew limit (worst 1041.5 ps), 0 hold misses (worst slack 20.0 ps)
+    ECO after, fast: 6 pins over the slew limit (worst 1030.1 ps), 0 hold misses (worst slack 3.9 ps)
+    ECO after: setup slack -17.6 ps at slow
+    ECO: added 192, resized 332, moved 177 of 51556 instances, 1.02% touched, largest move 1.674 um
+    ECO: FAIL: setup slack -17.6 ps at slow
+
+Its detailed routing reached 0 violations after 17 iterations, with every late one in the
+north channel above ``u_sa1``'s north-east corner. The ECO broke its own rule on setup,
+on the base's path to ``scan_out[8]`` (-19.6 ps in a session that read the constraints
+again on the failed database), and so wrote only ``6_1_fill-failed.odb`` and no final
+database. The 30 pins over 80 ps include four register inputs at 730 to 1041 ps
+(``u_sum/spec[1][2]`` scan input, ``u_cma/modulus_value[8]``, ``[10]`` and ``[13]``); their
+nets were not traced. The top's ECO views, its signoff run, the ECO's own checks and the
+scan shift on it then failed for want of that database, and make signoff ended::
+
+    make signoff: failed: signoff-top check-flat-timing eco-top eco-views-top signoff-eco-top check-eco-slvt check-eco-hold-buffers check-eco-clock-slew check-eco-clock-skew check-eco-flat-timing scan-eco
+
+So the second run is the first in which make signoff went from a clean checkout to the end,
+with the top's ECO failing on its rules. The ECO of a top built with the new scan pins and
+strips has not run.
+
 The top with both changes
 -------------------------
 
 The top was built again from synthesis to global routing in the main build folder from
 the files of commit ``d710a12``, on 1 thread beside the second run, with the routed
-partition's views of the second run. The pin placer put all 23 scan pins at y = 162.8 to 165.9 um, the grid
-left 304 obstructions in the partitions' strips, and global routing found no overflow::
+partition's views of the second run. The pin placer put all 23 scan pins at y = 162.8 to
+165.9 um, the grid left 304 obstructions in the partitions' strips, and global routing found no overflow::
 
     [INFO FLW-0957] Global route: partition edge strips closed by 304 obstructions
     Total          3085625        492437           15.96%             0 /  0 /  0
@@ -324,7 +357,6 @@ routed yet.
 Not run
 -------
 
-In the second run, the top's route repair was running at the time of writing. The top's
-views and sign-off, the top's ECO and our own checks had not been reached. make takes up from the last finished stage if the build folder survives the
-stop. Layout pictures and report excerpts of the rebuilt levels follow once it has
-finished.
+In the second run, the top's ECO wrote no database, so the ECO top's views, signoff run,
+own checks and scan shift did not run. The top with the new scan pins and strips, and the
+route repair that reads the constraints again, have not been routed and repaired.

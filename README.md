@@ -9,43 +9,34 @@ top level, `dbf_top`, with four instances of one hardened partition, `dbf_subarr
 
 ![routed top](runs/pictures/dbf_top_route.png)
 
-**Status: not signed off.** The partition was rebuilt on its final outline (fixed pins,
-56.5% utilization) and its signoff run says SIGNOFF PASS (runs/partition-outline.rst). Its
-ECO revision also says SIGNOFF PASS, with 0 pins over the ECO's 80 ps and hold met at
-10 ps of uncertainty (runs/eco-subarray.rst).
-The top was rebuilt from its floorplan on the partition's routed views (runs/top-rebuild.rst)
-and repaired once more on its own extraction (runs/top-route-repair.rst, pictured above).
-On that top every signoff check passes but drc, among them setup (+9.4 ps at SS), hold
-(+4.5 ps at FF), slew, clocks and port skew, routing, equivalence, LVS, the gate-level runs
-and drop. drc fails only on M4 plates inside the partitions, which signoff does not cover
-with the SRAMs' pins there, a fault of the command (listed in `signoff/pending`). The
-constraints no longer put the beam outputs' 10 fF load on the input `m_axis_beam_tready`,
-and since then our flat timing of that top misses hold at FF in shift by 8.6 ps there,
-while signoff's own timing is unchanged. The route repair now mends it, which takes effect
-when the top is built again.
-The top's ECO (`eco/top.tcl`) has been tried seven times (runs/eco-top.rst). Its sixth
-trial meets the ECO's own rules (setup +2.1 ps at SS, hold +4.2 ps at FF at 10 ps of
-uncertainty, 0.93% of instances touched, largest move 1.78 um), and the scan shift passes
-on it. It leaves 7 pins over 80 ps, 1 router violation at `u_sa1`'s edge and a flat hold
-miss of 3.6 ps at FF in shift on `scan_in[8]`. Five of those pins end nets that run the
-161 um length of a side channel, where no row holds a repeater. The ECO and the route
-repair now lead such nets round through the top region, where rows stand, and give the
-core scan inputs the sample inputs' hold margin. The seventh trial, with both, ended in
-detailed routing for want of memory, with 25 violations left in the north channel at
-`u_sa1`'s corner, and wrote no database. The ECO revision of the top is therefore not
-signed off.
-`make signoff` is being run from a clean checkout (runs/make-signoff.rst). Its first run
-was lost with the machine it ran on, before the top's route repair got past a pin without
-access point (DRT-1231) that rerouting the pin's net did not cure; the router's step now
-moves the pin's cell a few sites along its row and routes all its nets again. The second
-run, on 14 threads, has built the partition and its ECO revision to GDS, and both sign off
-there (SIGNOFF PASS; the partition at setup +8.3 ps and hold +3.0 ps). The top routed with 0
-violations and was in its route repair at the time of writing. Our flat timing now times in shift mode the
-registers behind clock gates, which OpenSTA left without a clock while `scan_en` held the
-gates open (a fifth of the partition's scan inputs); the shift figures quoted here for the
-recorded tops came before that.
-`make views-top` writes the top's own abstract, Liberty and constraints for the chip
-(doc/integration.rst). Open items are listed in `signoff/pending`.
+**Status: not signed off.** `make signoff` has now run from a clean checkout through both
+levels, their sign-off, our own checks and the ECO steps (its second start, on 14 threads,
+runs/make-signoff.rst; pictured above). In that run the partition says SIGNOFF PASS (setup
++8.3 ps, hold +3.0 ps) and so does its ECO revision (0.29% of instances touched, setup
++3.4 ps, hold +5.2 ps at 10 ps of uncertainty, no pin over 80 ps). The top built to GDS, and
+its signoff run passes 25 checks, among them electrical, clocks, equivalence, LVS, IR drop,
+the gate-level runs and coverage, but fails four. Setup misses by 49.2 ps at SS on the path
+to `scan_out[8]`, because the pin placer had put that pin at the south end of the west
+edge. Two router violations lie in the strip that the partition's abstract leaves open
+inside `u_sa1`'s east edge. levels and record fail because make merged the partition's GDS
+again after its signoff run had judged it. drc fails only on M4 plates inside the
+partitions, which signoff does not cover with the SRAMs' pins there, a fault of the command.
+Each of the four has a change in the flow since: the scan pins stay beside the north
+channel, the partitions' strips are closed to the top's routing on M1 to M6, the GDS is
+merged only from a newer database, and the route repair reads the constraints again once
+the clock arrivals have moved. A top built with the first two reached global routing with
+no overflow and +0.5 ps; it has not been routed yet. Our own checks on the second run's top
+pass but flat timing, on the same path (-73.0 ps), and the scan shift passes through all 11
+chains. The top's ECO in that run reached 0 router violations but broke its
+own setup rule on the same `scan_out[8]` path (-17.6 ps) and left 30 pins over 80 ps, so it
+wrote no database and its signoff run and checks could not run. Its best trial so far, the
+sixth (runs/eco-top.rst), meets the ECO's own rules (setup +2.1 ps at SS, hold +4.2 ps at
+FF at 10 ps of uncertainty, 0.93% of instances touched) but leaves 7 pins over 80 ps and 1
+router violation at `u_sa1`'s edge. The ECO revision of the top is therefore not signed off.
+The top recorded before (runs/top-route-repair.rst) passes every signoff check but drc,
+with setup +9.4 ps and hold +4.5 ps. `make views-top` writes the top's own abstract,
+Liberty and constraints for the chip (doc/integration.rst). Open items are listed in
+`signoff/pending`.
 
 **RTL freeze.** The RTL (`rtl/`, `macros/`) is frozen at commit `afab2ff`, the last one
 that changed it. Later RTL changes need a reason from a report, a review or a failing
@@ -66,8 +57,9 @@ test, stated in the commit.
 | top cells (own logic) | about 18,000 (54,000 at most) | 42,729 synthesized | runs/top-outline.rst |
 | routed partition, setup at SS, hold at FF | 0 ps or better | +8.6 ps, +2.7 ps; SIGNOFF PASS | runs/partition-outline.rst |
 | ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | setup +3.8 ps, hold +4.6 ps, 0 pins over 80 ps, 0.28% touched; SIGNOFF PASS | runs/eco-subarray.rst |
-| ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | sixth trial: setup +2.1 ps, hold +4.2 ps, 7 pins over 80 ps (5 of them on side-channel nets), 0.93% touched, 1 router violation; not signed off | runs/eco-top.rst |
+| ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | sixth trial: setup +2.1 ps, hold +4.2 ps, 7 pins over 80 ps (5 of them on side-channel nets), 0.93% touched, 1 router violation; in make signoff's second run: setup -17.6 ps, 30 pins over 80 ps, 1.02% touched, no database written; not signed off | runs/eco-top.rst, runs/make-signoff.rst |
 | routed top, setup at SS, hold at FF | 0 ps or better | setup +9.4 ps, hold +4.5 ps; flat timing setup +8.6 ps, hold -8.6 ps at FF in shift since the ready input lost the beam load | runs/top-route-repair.rst, runs/eco-top.rst |
+| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
 | max transition | 120 ps | partition: 0 pins over, worst 118.0 ps; top: 0 pins over | runs/partition-outline.rst, runs/top-route-repair.rst |
 | clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top: passes, worst 71.7 ps | `make check-clock-slew` |
@@ -77,7 +69,7 @@ test, stated in the commit.
 | SLVT share | at most 28% | partition 6.1%; top 1.3% | `make check-slvt` |
 | hold buffers | under 8% of cell area | partition 2.98%; top 3.38% | `make check-hold-buffers` |
 | DRC, LVS | clean | partition clean; top: LVS and routing clean, drc fails only M4.W.3 inside the partitions (signoff does not draw their SRAMs' pins; listed in `signoff/pending`) | runs/partition-outline.rst, runs/top-route-repair.rst |
-| scan shift through every chain at 100 MHz | every bit | 11 of 11 top chains, 8 of them through the partitions, on the repaired top | `make scan-top`, runs/top-route-repair.rst |
+| scan shift through every chain at 100 MHz | every bit | 11 of 11 top chains, 8 of them through the partitions, on the repaired top and on the top of make signoff's second run | `make scan-top`, runs/top-route-repair.rst, runs/make-signoff.rst |
 | early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci` |
 
 ## Layout of the repository
