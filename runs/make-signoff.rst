@@ -328,8 +328,9 @@ north channel above ``u_sa1``'s north-east corner. The ECO broke its own rule on
 on the base's path to ``scan_out[8]`` (-19.6 ps in a session that read the constraints
 again on the failed database), and so wrote only ``6_1_fill-failed.odb`` and no final
 database. The 30 pins over 80 ps include four register inputs at 730 to 1041 ps
-(``u_sum/spec[1][2]`` scan input, ``u_cma/modulus_value[8]``, ``[10]`` and ``[13]``); their
-nets were not traced. The top's ECO views, its signoff run, the ECO's own checks and the
+(``u_sum/spec[1][2]`` scan input, ``u_cma/modulus_value[8]``, ``[10]`` and ``[13]``). Those nets have two pins each, 36 to 49 um apart in x and
+18 to 41 um in y, beside the north channel over ``u_sa1``'s north-east corner, so the
+router must have led them far round to clear that corner; their routes were not measured. The top's ECO views, its signoff run, the ECO's own checks and the
 scan shift on it then failed for want of that database, and make signoff ended::
 
     make signoff: failed: signoff-top check-flat-timing eco-top eco-views-top signoff-eco-top check-eco-slvt check-eco-hold-buffers check-eco-clock-slew check-eco-clock-skew check-eco-flat-timing scan-eco
