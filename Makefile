@@ -276,7 +276,7 @@ SUBARRAY_FINAL = $(SUBARRAY_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 SUBARRAY_LOGS = $(WORK_HOME)/logs/asap7/dbf_subarray/base
 TOP_LOGS = $(WORK_HOME)/logs/asap7/dbf_top/base
-OWN_CHECKS = check-xstate check-clock-slew check-clock-skew check-slvt check-hold-buffers \
+OWN_CHECKS = check-floorplan-top check-xstate check-clock-slew check-clock-skew check-slvt check-hold-buffers \
 	check-utilization check-channels check-ir check-flat-timing scan-subarray scan-top
 
 ECO_STEPS = eco-subarray eco-views-subarray eco-top eco-views-top signoff-eco-subarray signoff-eco-top check-eco-slvt check-eco-hold-buffers \

@@ -11,30 +11,33 @@ missing.
 Checks
 ------
 
-================================ ====================== ======================================== ==================
-make target                      script                 what is measured                         limit
-================================ ====================== ======================================== ==================
-``check-xstate``                 ``tests/xstate``       control outputs of ``dbf_top`` in a       no X or Z
-                                                        four-state Icarus run after reset
-``check-clock-slew``             ``clock_slew.tcl``     slew at every pin of the clock tree,      80 ps
-                                                        each level, corner and mode
-``check-clock-skew``             ``clock_skew.tcl``     setup and hold skew and the insertion     reported only
-                                                        delay to the registers, for each clock
-``check-slvt``                   ``slvt_share.tcl``     SLVT share of the standard cells          28%
-``check-hold-buffers``           ``hold_area.tcl``      area of the hold buffers against the      under 8%
-                                                        standard-cell area
-``check-utilization``            ``utilization.tcl``    partition utilization and outline         56 ± 3.5%, 1.5:1
-``check-channels``               ``channels.tcl``       channels around the partitions at the     8 um
-                                                        top
-``check-ir``                     ``ir_sum.py``          worst static drop of the partition plus   2% per rail
-                                                        that of the top, for each rail
-``check-flat-timing``            ``flat_timing.tcl``    setup and hold of the top with all four   no negative slack
-                                                        partition netlists, in ``sta``
-``scan-subarray``, ``scan-top``  ``tests/scan``         a pattern shifted through every chain     every bit
-                                                        at 100 MHz, on the gate netlists
-``check-bumps``                  ``bumps.tcl``          the committed bump file against one       equal
-                                                        written from the rebuilt floorplan
-================================ ====================== ======================================== ==================
+================================ ======================= ======================================== ==================
+make target                      script                  what is measured                         limit
+================================ ======================= ======================================== ==================
+``check-floorplan-top``          ``check_floorplan.tcl`` the top's placement: die, partitions,    as the plan
+                                                         macros, pin edges (scan pins beside the
+                                                         north channel) and chains
+``check-xstate``                 ``tests/xstate``        control outputs of ``dbf_top`` in a       no X or Z
+                                                         four-state Icarus run after reset
+``check-clock-slew``             ``clock_slew.tcl``      slew at every pin of the clock tree,      80 ps
+                                                         each level, corner and mode
+``check-clock-skew``             ``clock_skew.tcl``      setup and hold skew and the insertion     reported only
+                                                         delay to the registers, for each clock
+``check-slvt``                   ``slvt_share.tcl``      SLVT share of the standard cells          28%
+``check-hold-buffers``           ``hold_area.tcl``       area of the hold buffers against the      under 8%
+                                                         standard-cell area
+``check-utilization``            ``utilization.tcl``     partition utilization and outline         56 ± 3.5%, 1.5:1
+``check-channels``               ``channels.tcl``        channels around the partitions at the     8 um
+                                                         top
+``check-ir``                     ``ir_sum.py``           worst static drop of the partition plus   2% per rail
+                                                         that of the top, for each rail
+``check-flat-timing``            ``flat_timing.tcl``     setup and hold of the top with all four   no negative slack
+                                                         partition netlists, in ``sta``
+``scan-subarray``, ``scan-top``  ``tests/scan``          a pattern shifted through every chain     every bit
+                                                         at 100 MHz, on the gate netlists
+``check-bumps``                  ``bumps.tcl``           the committed bump file against one       equal
+                                                         written from the rebuilt floorplan
+================================ ======================= ======================================== ==================
 
 The ECO revision gets the same database and timing checks on its own databases, signoff
 exports and constraints (``check-eco-slvt``, ``check-eco-hold-buffers``,
@@ -174,8 +177,14 @@ The hold check gets flow logs that count hold buffers which the database lacks, 
 the top's database, and channels a partition's. The IR sum gets drops of 0.5% and 1.6% and
 then a report without the ``ir`` check, flat timing a missing netlist and then shift
 constraints that give the scan inputs no budget (so the chains' first scan inputs have no
-hold check; this input and the script's shift-mode steps have so far run only on a
-two-module netlist and the partition's placed database, not on a sign-off export), the top's scan
-simulation a netlist with one chain cut, and the bump check a file with one feed point
-moved. A run whose other inputs are missing would fail for that reason alone, so the target
-fails instead and names the missing files.
+hold check; this input has so far run only on a two-module netlist and the partition's
+placed database, while the shift-mode steps have also run on the sign-off exports of make
+signoff's second run, with all 23,049 scan inputs checked), the top's scan simulation a
+netlist with one chain cut, and the bump check a file with one feed point moved. A run
+whose other inputs are missing would fail for that reason alone, so the target fails
+instead and names the missing files.
+
+The floorplan check has no case in that target. Its rule on the top's scan pins was seen
+to fail on the placement of make signoff's second run, where 12 scan pins lay below the
+north channel (``scan_out[8]`` to ``[10]`` at the south end of the west edge), and it
+passes on the top placed with the pins' constraint.

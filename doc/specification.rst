@@ -670,7 +670,8 @@ scan pins. A buffer at each scan pin drives or receives the chain, and no chain 
 first stage of a synchronizer. SDFH has only a QN output, so every stage inverts. A bit
 shifted through a chain of n flops comes out inverted n times. The floorplan check in CI
 traces both chains from ``scan_out`` to ``scan_in`` and requires every scan flop on a chain
-and the two lengths within four flops of each other.
+and the two lengths within four flops of each other. make signoff runs the same check on
+the top's placement, where it also requires every scan pin beside the north channel.
 
 ========================= ================================ ============
 ``scan_in``, ``scan_out`` chain                            clock

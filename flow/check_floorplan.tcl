@@ -187,6 +187,14 @@ if {$level eq "dbf_subarray"} {
       miss "clock pin $name is not over the top region"
     }
   }
+  set channel_bottom [[[$block findInst u_sa0] getBBox] yMax]
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]] && [llength [$bterm getBPins]]} {
+      if {[[[lindex [$bterm getBPins] 0] getBBox] yMin] < $channel_bottom} {
+        miss "scan pin [$bterm getName] is not beside the north channel"
+      }
+    }
+  }
   foreach k {0 1 2 3} {
     set box [[$block findInst u_sa$k] getBBox]
     foreach bterm [$block getBTerms] {
