@@ -352,12 +352,26 @@ partition's views of the second run. The pin placer put all 23 scan pins at y = 
     worst slack max 0.52
 
 The second run's global route read -0.91 ps on 14 threads; layouts differ across thread
-counts, so the two figures are not a like-for-like comparison. This top has not been
-routed yet.
+counts, so the two figures are not a like-for-like comparison.
+
+Its detailed routing then ran on 14 threads in the same folder and had not finished at the
+time of writing. The strips did not take the violations away from the corner; they moved
+to the partition's outline corner (67 of 84 after the sixth iteration at x 221.3 to
+222.1 um, y 162.0 to 164.0 um), and the counts are no lower than in the second run::
+
+    this top:    18202 3674 2174 281 124 84 81
+    second run:  16588 2984 2044 212  71 71 22
+
+A close picture of the second run's routed top at that corner shows why. The north
+channel and the top region hold rows up to a gap of about 1 um beside ``u_sa1``'s east
+edge, and wires from the north channel turn down into that gap and run south along the
+partition. The corner is where the north channel's buses meet the top region, so the
+crowding is one of placement and routing there, not of the abstract's strip alone.
 
 Not run
 -------
 
 In the second run, the top's ECO wrote no database, so the ECO top's views, signoff run,
-own checks and scan shift did not run. The top with the new scan pins and strips, and the
-route repair that reads the constraints again, have not been routed and repaired.
+own checks and scan shift did not run. The top with the new scan pins and strips has not
+finished its detailed routing, and the route repair that reads the constraints again has
+not run.
