@@ -25,7 +25,8 @@ Each of the four has a change in the flow since: the scan pins stay beside the n
 channel, the partitions' strips are closed to the top's routing on M1 to M6, the GDS is
 merged only from a newer database, and the route repair reads the constraints again once
 the clock arrivals have moved. A top built with the first two reached global routing with
-no overflow and +0.5 ps; it has not been routed yet. Our own checks on the second run's top
+no overflow and +0.5 ps; in its detailed routing, unfinished at the time of writing, the
+violations still gather at that corner of `u_sa1`, now at its outline. Our own checks on the second run's top
 pass but flat timing, on the same path (-73.0 ps), and the scan shift passes through all 11
 chains. The top's ECO in that run reached 0 router violations but broke its
 own setup rule on the same `scan_out[8]` path (-17.6 ps) and left 30 pins over 80 ps, so it
