@@ -359,8 +359,8 @@ time of writing. The strips did not take the violations away from the corner; th
 to the partition's outline corner (67 of 84 after the sixth iteration at x 221.3 to
 222.1 um, y 162.0 to 164.0 um), and the counts are no lower than in the second run::
 
-    this top:    18202 3674 2174 281 124 84 81
-    second run:  16588 2984 2044 212  71 71 22
+    this top:    18202 3674 2174 281 124 84 81 81 29
+    second run:  16588 2984 2044 212  71 71 22 22 14
 
 A close picture of the second run's routed top at that corner shows why. The north
 channel and the top region hold rows up to a gap of about 1 um beside ``u_sa1``'s east
