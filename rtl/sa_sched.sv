@@ -283,6 +283,7 @@ module sa_sched (
   // written this cycle, whose first load gap is one or two blocks ahead.
   logic [1:0] load_offset;
   logic [8:0] load_cancels;
+  logic       load_drops_step;
 
   assign load_offset = (cycle <= 8'd10 || cycle >= 8'd254) ? 2'd1 : 2'd2;
 
@@ -305,6 +306,7 @@ module sa_sched (
     for (int age = 0; age < 9; age++) begin
       load_cancels[age] = !ramps_next[age] || age + int'(load_offset) >= 3;
     end
+    load_drops_step = load_accept && |(updates_next & ramps_next & load_cancels);
     if (load_accept) begin
       updates_next = updates_next & ~load_cancels;
     end
@@ -406,8 +408,11 @@ module sa_sched (
   logic swap;
 
   assign swap = window_updates[6] && next_cycle == 8'd139;
+  // A step ends at its ramp's swap, at its frame if the ramp window did not update, or when a
+  // load cancels the ramp window. A re-framing must not place a dropped step again.
   assign step_done = (swap && window_ramps[6])
-    || (frm_start && armed && from_ramp == 10'd6 && !(window_updates[6] && window_ramps[6]));
+    || (frm_start && armed && from_ramp == 10'd6 && !(window_updates[6] && window_ramps[6]))
+    || load_drops_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -44,7 +44,7 @@ module sa_sched_step (
 
       if (mark_valid && !armed && (requested || ramp_valid)) begin
         arm_pending <= 1'b1;
-      end else if (restart && armed) begin
+      end else if (restart && armed && !step_done) begin
         arm_pending <= 1'b1;
       end else if (arm_pending) begin
         arm_pending <= 1'b0;

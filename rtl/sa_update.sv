@@ -197,7 +197,8 @@ module sa_update (
     end
   end
 
-  assign gain_negated = -gain;
+  // -A of -32768 does not fit, so it saturates to 32767 like every other weight
+  assign gain_negated = (gain == 16'sh8000) ? 16'sh7FFF : -gain;
 
   always_comb begin
     case (load_turns)

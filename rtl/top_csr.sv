@@ -84,10 +84,17 @@ module top_csr (
   assign core_open = core_rst_n && core_release_count == 2'd3;
 
   // AXI4-Lite handshakes
+  // Ready is a registered one-cycle pulse, and a transfer is taken only where the valids are
+  // still high with it. A master in a control reset drops them in that cycle.
   logic write_ready;
   logic read_ready;
+  logic write_taken;
+  logic read_taken;
   logic write_error;
   logic read_error;
+
+  assign write_taken = write_ready && s_axil_awvalid && s_axil_wvalid;
+  assign read_taken = read_ready && s_axil_arvalid;
 
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
@@ -100,12 +107,12 @@ module top_csr (
                      && (!s_axil_bvalid || s_axil_bready);
       read_ready <= ctl_open && core_open && s_axil_arvalid && !read_ready
                     && (!s_axil_rvalid || s_axil_rready);
-      if (write_ready) begin
+      if (write_taken) begin
         s_axil_bvalid <= 1'b1;
       end else if (s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
       end
-      if (read_ready) begin
+      if (read_taken) begin
         s_axil_rvalid <= 1'b1;
       end else if (s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
@@ -141,7 +148,7 @@ module top_csr (
       mu_shift <= 4'd8;
       threshold <= 8'h10;
       init_gain <= 16'h1000;
-    end else if (write_ready) begin
+    end else if (write_taken) begin
       case (write_word)
         CONTROL_WORD: begin
           if (s_axil_wstrb[0]) begin
@@ -184,7 +191,7 @@ module top_csr (
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
       write_error <= 1'b0;
-    end else if (write_ready) begin
+    end else if (write_taken) begin
       write_error <= write_word > STEPS_WORD;
     end
   end
@@ -194,7 +201,7 @@ module top_csr (
   logic load_command;
   logic clear_command;
 
-  assign control_byte_write = write_ready && write_word == CONTROL_WORD && s_axil_wstrb[1];
+  assign control_byte_write = write_taken && write_word == CONTROL_WORD && s_axil_wstrb[1];
 
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
@@ -349,7 +356,7 @@ module top_csr (
   end
 
   always_ff @(posedge ctl_clk) begin
-    if (read_ready) begin
+    if (read_taken) begin
       s_axil_rdata <= read_value;
     end
   end
@@ -357,7 +364,7 @@ module top_csr (
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
       read_error <= 1'b0;
-    end else if (read_ready) begin
+    end else if (read_taken) begin
       read_error <= read_word > STEPS_WORD;
     end
   end

@@ -110,13 +110,17 @@ module top_frame (
   end
 
   // Block cycle, zero in cycle 0 of each frame
+  // It restarts with the start decision, one cycle ahead of frm_start, so that the cycle of
+  // frm_start reads 255 and never decodes as due. The first start after reset is not on the
+  // grid and may be decided where a free-running count would read DUE_CYCLE next.
   logic [7:0] block_cycle;
+  logic start_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_cycle <= 8'd0;
-    end else if (frm_start) begin
-      block_cycle <= 8'd0;
+    end else if (start_now) begin
+      block_cycle <= 8'd255;
     end else begin
       block_cycle <= block_cycle + 8'd1;
     end
@@ -161,7 +165,6 @@ module top_frame (
   logic overflow_any;
   logic due;
   logic restart_now;
-  logic start_now;
 
   assign all_ready = &ready_in;
   assign overflow_any = |overflow_in;
