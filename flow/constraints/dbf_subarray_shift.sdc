@@ -11,9 +11,36 @@ set_clock_uncertainty -hold 5 [get_clocks core_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The fake macros have a typical view only, so they take 10% at every corner.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_* */fakeram*}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_* */fakeram*}]
+# SRAM corner derates
+# The fake SRAMs have one typical view. Their arcs and checks are scaled to each corner by the
+# largest move of the kit's DFFHQNx1 (three Vt flavours, clock slew up to 80 ps, load up to
+# 11.5 fF) with the 5% OCV on top: clock-to-output 1.53 at SS and 0.70 at FF, setup 1.74 and
+# hold 1.75 at SS. At FF both checks move down by the kit, so they keep the typical value. The
+# other side of each corner keeps the typical view's 10%. The flow's sessions hold both
+# corners at once, so they take the worse value of each. Sign-off names its corners after the
+# kit (SS, TT, FF) and our own scripts by role.
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set sram_corner $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::env(VIEW_CORNER)]} {
+  set sram_corner $::env(VIEW_CORNER)
+} else {
+  set sram_corner both
+}
+switch $sram_corner {
+  slow -
+  SS {set sram_derates {0.90 1.61 1.84 1.83}}
+  fast -
+  FF {set sram_derates {0.66 1.10 1.00 1.00}}
+  typical -
+  TT {set sram_derates {0.90 1.10 1.00 1.00}}
+  default {set sram_derates {0.66 1.61 1.84 1.83}}
+}
+lassign $sram_derates sram_early sram_late sram_hold sram_setup
+set sram_cells [get_lib_cells {*/fakeregfile_* */fakeram*}]
+set_timing_derate -cell_delay -early $sram_early $sram_cells
+set_timing_derate -cell_delay -late $sram_late $sram_cells
+set_timing_derate -cell_check -early $sram_hold $sram_cells
+set_timing_derate -cell_check -late $sram_setup $sram_cells
 
 # Transitions
 set_max_transition 120 [current_design]
