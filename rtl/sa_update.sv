@@ -188,6 +188,7 @@ module sa_update (
 
   // Initial weights A*(-j)^k, with k mod 4 from the sequencer
   logic signed [15:0] gain;
+  logic signed [15:0] gain_limited;
   logic signed [15:0] gain_negated;
   logic [31:0]        initial_weight;
 
@@ -197,15 +198,16 @@ module sa_update (
     end
   end
 
-  // -A of -32768 does not fit, so it saturates to 32767 like every other weight
-  assign gain_negated = (gain == 16'sh8000) ? 16'sh7FFF : -gain;
+  // Weights are sat16, symmetric about zero, so A = -32768 is taken as -32767 and -A as 32767
+  assign gain_limited = (gain == 16'sh8000) ? -16'sd32767 : gain;
+  assign gain_negated = -gain_limited;
 
   always_comb begin
     case (load_turns)
-      2'd0: initial_weight = {16'd0, gain};
+      2'd0: initial_weight = {16'd0, gain_limited};
       2'd1: initial_weight = {gain_negated, 16'd0};
       2'd2: initial_weight = {16'd0, gain_negated};
-      default: initial_weight = {gain, 16'd0};
+      default: initial_weight = {gain_limited, 16'd0};
     endcase
   end
 
