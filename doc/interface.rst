@@ -50,9 +50,13 @@ beat for beat: beat i of every stream was sampled at the same instant. A partiti
 a source that sends at most one beat every two cycles is never stalled. Every accepted beat
 counts, including beats that are discarded while the block waits for lock.
 
-A block is 64 consecutive accepted beats. If a partition receives a whole block while its
-previous block is still waiting to be framed and its next slot is also full, the beat is
-accepted and discarded, an overflow is recorded and lock is lost.
+A block is 64 consecutive accepted beats. A partition holds three blocks. A block takes its
+slot with its first beat and frees it after cycle 64 of the frame that reads it as the old
+half. A first beat that finds all three slots taken is accepted and discarded, an overflow
+is recorded and lock is lost. A stream that sends one beat every four cycles may therefore
+deliver its blocks up to 160 cycles earlier than the last stream to complete a block did at
+lock, less the cycles by which the first frame then waited for the transforms' slot grid
+(none after a reset, up to 127 at a re-lock).
 
 Delay requests and the step mark
 --------------------------------
@@ -171,12 +175,15 @@ reset or re-framing has its old half forced to zero and is not used for adaptati
 Loss of lock
 ------------
 
-The top expects a complete block from every partition every 256 cycles. If one is late or
-overflows, lock is lost: STATUS.locked falls, STATUS.lock_lost and LOCK_LOSS_COUNT record
-it, and every partition re-frames on one common beat number chosen 64 beats ahead of the
-furthest partition. The four subarrays therefore restart on the same sample even if one
-source paused. Lock returns when all four hold a complete block. Adaptation resumes with
-the first window of four eligible frames.
+Frame b reads block b of every stream as its new half, and the 64th beat of that block must
+be accepted at the port by cycle -5 of frame b, five cycles before its cycle 0. Frame cycles
+are not visible at the ports, but with the receiver ready the first beat of beam block b is
+on the port in cycle 527 of frame b. If a block is late or a partition overflows, lock is
+lost: STATUS.locked falls, STATUS.lock_lost and LOCK_LOSS_COUNT record it, and every
+partition re-frames on one common beat number chosen 64 beats ahead of the furthest
+partition. The four subarrays therefore restart on the same sample even if one source
+paused. Lock returns when all four hold a complete block. Adaptation resumes with the first
+window of four eligible frames.
 
 Partition ports
 ---------------
