@@ -103,8 +103,11 @@ address name               type  reset      fields
                                             load the initial weights, reads 0), [9] clear
                                             (write 1: clear status and counters, reads 0)
 0x08    STATUS             RO    0          [0] locked, [1] lock_lost, [2] overflow,
-                                            [3] beam_dropped, [4] loading, [5] step_pending
-0x0C    MODULUS            RW    0x0200     [15:0] R of the constant-modulus error
+                                            [3] beam_dropped, [4] loading, [5] step_pending:
+                                            a delay request is on the port, or a subarray
+                                            has not yet reported a settled slope since its
+                                            last accepted step (which needs adaptation on)
+0x0C    MODULUS            RW    0x0200     [15:0] R of the constant-modulus error, unsigned
 0x10    MU_SHIFT           RW    8          [3:0] step size 2^-MU_SHIFT
 0x14    DELAY_THRESHOLD    RW    0x10       [7:0] in sixteenths of a sample
 0x18    INIT_GAIN          RW    0x1000     [15:0] initial single-tap weight, 1.0 = 16384
@@ -118,8 +121,9 @@ STATUS bits 1 to 3 are sticky until a write of CONTROL.clear. Bits 0, 4 and 5 ar
 
 Configuration is taken at fixed points, so a write during operation never splits one
 operation between two values. MU_SHIFT is taken at the start of each window's gradient
-constraint, MODULUS at the first CMA read of each block, DELAY_THRESHOLD at each slope
-evaluation, INIT_GAIN with the load command, and CONTROL.adapt at cycle 0 of each frame.
+constraint, MODULUS at the first CMA read of each block, DELAY_THRESHOLD for each subarray
+when its slope angle is ready, CONTROL.delay_enable when the request is raised after the
+fourth angle, INIT_GAIN with the load command, and CONTROL.adapt at cycle 0 of each frame.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -135,8 +139,11 @@ accesses give ``OKAY``.
 
 Commands written to CONTROL cross to ``core_clk`` and act exactly once. The load writes one
 weight bank in each of the next two gaps of the weight memory (c = 12 to 139 of a block),
-and STATUS.loading is high until it ends. A window whose update would overlap the load is cancelled, and frames
-before the end of the load are not used for adaptation.
+and STATUS.loading is high until it ends. The first gap writes the bank in use, so the frame
+of that gap already uses the loaded weights. A load cancels the update, swap and slope
+evaluation of every window in progress when the command reaches the core, except a ramp
+window whose ramp change reads (in the gap three blocks after the window's last block) come
+after the load's last gap. A load that cancels a ramp window drops its step.
 
 Resets
 ------
