@@ -128,14 +128,16 @@ fourth angle, INIT_GAIN with the load command, and CONTROL.adapt at cycle 0 of e
 AXI4-Lite
 ~~~~~~~~~
 
-A write is taken when both ``awvalid`` and ``wvalid`` are high. The slave then raises
-``awready`` and ``wready`` together for one cycle and ``bvalid`` in the next, and holds
-``bvalid`` until ``bready``. It takes no new write while ``bvalid`` is high. A read is taken
-with ``arready`` for one cycle when ``arvalid`` is high and no read response is waiting, and
-``rvalid`` follows one cycle later, held until ``rready``. A read and a write taken in the
-same cycle to one register return the value from before the write. An unlisted address
-gives ``SLVERR`` (2'b10): a write to it changes nothing and a read returns 0. All other
-accesses give ``OKAY``.
+The slave raises ``awready`` and ``wready`` together for one cycle, in the cycle after it
+sees ``awvalid`` and ``wvalid`` both high. The write is taken at its handshake, in the cycle
+in which both valids and both readies are high, and not when the slave first sees the
+valids. ``bvalid`` follows in the next cycle and is held until ``bready``, and no new write
+is taken while ``bvalid`` is high. For a read, ``arready`` is raised for one cycle after
+``arvalid`` is seen while no read response is waiting. The read is taken in the cycle in
+which ``arvalid`` and ``arready`` are both high, and ``rvalid`` follows one cycle later,
+held until ``rready``. A read and a write taken in the same cycle to one register return
+the value from before the write. An unlisted address gives ``SLVERR`` (2'b10): a write to
+it changes nothing and a read returns 0. All other accesses give ``OKAY``.
 
 Commands written to CONTROL cross to ``core_clk`` and act exactly once. The load writes one
 weight bank in each of the next two gaps of the weight memory (c = 12 to 139 of a block),
@@ -162,8 +164,9 @@ core alone       Clears the data path and every core-domain state: lock, windows
                  after they fall. AXI4-Lite stalls (no ready) from the second ``core_clk`` edge
                  after the pin falls until the same release, starting at most one ``ctl_clk``
                  cycle later because its ready is registered. A command taken in that cycle is
-                 held and acts once after the reset. Configuration is kept. No window updates
-                 until a weight load completes.
+                 held and acts once after the reset. A command taken before the stall starts
+                 acts at once, and the reset then clears what it started. Configuration is
+                 kept. No window updates until a weight load completes.
 control alone    Returns the registers to their reset values and stalls AXI4-Lite from the second
                  ``ctl_clk`` edge after the pin falls until 2 ``ctl_clk`` cycles after the
                  synchronized reset ends. The core then sees the default configuration with
@@ -190,7 +193,8 @@ lost: STATUS.locked falls, STATUS.lock_lost and LOCK_LOSS_COUNT record it, and e
 partition re-frames on one common beat number chosen 64 beats ahead of the furthest
 partition. The four subarrays therefore restart on the same sample even if one source
 paused. Lock returns when all four hold a complete block. Adaptation resumes with the first
-window of four eligible frames.
+window of four eligible frames. A weight load that is running when lock is lost completes
+in the gaps that follow, during the wait or in the new framing.
 
 Partition ports
 ---------------
