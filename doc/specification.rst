@@ -73,9 +73,10 @@ top         reorder B           128x64     beam samples of two blocks, 16-bit I 
 Number formats
 --------------
 
-All values are two's complement integers. ``rs(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)``,
-``sat16`` saturates to the symmetric range -32767 to 32767, and ``w23`` wraps to 23 bits.
-A complex value (I, Q) is multiplied componentwise unless a product is named.
+All values are two's complement integers, except the modulus R, which is unsigned (0 to
+65535). ``rs(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)``, ``sat16`` saturates to the symmetric
+range -32767 to 32767, and ``w23`` wraps to 23 bits. A complex value (I, Q) is multiplied
+componentwise unless a product is named.
 
 The transform
 ~~~~~~~~~~~~~
@@ -122,8 +123,9 @@ gradient forward input            ``g · 2^14`` for samples 0 to 63, zero for 64
 weight increment Δ                ``sat16(rs(G, mu_shift))`` (``sat16(G)`` when mu_shift is 0), or
                                   ``sat16(4·G)`` in a ramp window, G the gradient forward output
 new weight                        ``sat16(W + Δ)``
-initial weight                    ``A·(-j)^k`` for bin k, with A = ``cfg_init_gain``, which is a
-                                  single tap at tap 32
+initial weight                    ``A·(-j)^k`` for bin k, with A = ``cfg_init_gain`` and -A
+                                  saturated by ``sat16`` (32767 for A = -32768), which is a
+                                  single tap at tap 32 for every A, 0x8000 included
 slope sum                         ``sat24(rs(Σ W(k+1)·conj(W(k)), 15))`` over natural bins 0 to
                                   126 of the bank in use
 ================================= ===============================================================
@@ -274,11 +276,21 @@ Windows, eligibility and steps
 ------------------------------
 
 Windows are counted from the first block after a reset or a re-framing, so the first
-window is blocks 0 to 3, until a delay step moves the phase. A window updates the weights only if all four of its frames are eligible and no delay step
-lies between its first frame and its swap frame. A frame is eligible when adaptation is on
-for the whole frame, lock is held, and the frame is not the first after a reset, a
-re-framing or a weight load. A window that does not update still runs no memory access
-beyond its accumulation.
+window is blocks 0 to 3, until a delay step moves the phase. A window updates the weights
+only if all four of its frames are eligible and no delay step lies between its first frame
+and its swap frame. A frame is eligible when adaptation is on for the whole frame, lock is
+held, no weight load runs when it starts, and it is not the first frame to start after a
+reset, a re-framing or the end of a weight load. A window that does not update still runs no
+memory access beyond its accumulation.
+
+From each settled slope sum, ``top_delay`` takes the angle φ and forms the learned delay
+relative to the initial tap, τ = -64φ/π - 32 samples wrapped into -64 to 64, in sixteenths
+of a sample rounded to nearest (τ16). It requests d = ``rs(τ16, 4)`` samples when τ16 is at
+least DELAY_THRESHOLD in magnitude and d is not 0. From each set of four evaluations, the
+lowest-numbered qualifying subarray is requested if the delay port is free. The others, and
+every subarray while the port is busy, wait for their next evaluation. For example, a slope
+angle of -0.55π gives τ = 3.2 samples (τ16 = 51), which passes the default threshold of 16
+and leads to a request for d = 3.
 
 Delay steps are announced ahead. The front end marks with ``tuser`` the sample 768 samples
 before the first sample that carries the new delay. The partition counts the mark's beat,
@@ -287,30 +299,36 @@ step, F(w), with w = β + 1 if the step starts block β and β + 2 otherwise. It
 its window phase so that a window ends at n = w - 6, cancels any window of the old phase
 that ends at n - 5 to n - 1, and runs a ramp window at n. A ramp window takes ΔW in place of
 the gradient, so its update carries the ramp alone and swaps on F(w). The 768-sample notice
-puts n at least seven blocks after the mark, before any event of a cancelled window.
+puts n at least seven blocks after the mark, before any event of a cancelled window. A
+marked step that is not yet applied when lock is lost keeps its beat number and is placed on
+the new framing in the same way. If its frame is too close, its ramp window ends at block 0
+and the ramp swaps on frame 6.
 
 A ramp window runs whether adaptation is on or off, and a control reset does not cancel it,
-so weights frozen by software still follow a step that the block requested. The
-``slope_settled`` flag is low from ``ramp_valid`` until the read-back of the first regular
-window whose frames are wholly after the step.
+so weights frozen by software still follow a step that the block requested. A weight load
+can cancel it (interface specification, Registers). The ``slope_settled`` flag is low from
+``ramp_valid`` until the read-back of the first regular window whose frames are wholly after
+the step.
 
 Loss of lock and re-framing
 ---------------------------
 
-The top checks ``frm_ready`` of all four partitions one cycle before each frame is due
-(every 256 cycles) and watches ``stat_overflow``. A partition that is not ready, or an
-overflow, loses lock. The top then takes the largest ``beat_count`` m of the four and sends
-``(m + 127) & ~63``, the first multiple of 64 at least 64 beats ahead, as ``sync_beat``
-with ``frm_restart``. Every partition drops its buffers and
-starts its first block with the sample whose beat number equals ``sync_beat``, so the four
-restart on the same sample of the array even if one source paused. Frames already started
-run to the end, so their beam blocks are still sent, while every window in progress is
-cancelled. The top ignores ``frm_ready`` and overflow for 16 cycles after ``frm_restart``.
-When all four are ready, the top waits 32 cycles and then issues ``frm_start`` at the next
-cycle that lies on the transforms' 128-cycle grid and at least 512 cycles after the last
-frame start. The transforms therefore never change their slot grid after reset. Each block
-of 64 beats between the last framed block and ``sync_beat`` counts as one missed beam
-block.
+The top checks its registered copies of the four ``frm_ready`` at c = 254, two cycles
+before each frame's cycle 0, and watches ``stat_overflow``. The deadline that this sets at
+the sample ports is given in the interface specification. A partition that is not ready, or
+an overflow, loses lock. The top then takes the largest ``beat_count`` m of the four and
+sends ``(m + 127) & ~63``, the first multiple of 64 at least 64 beats ahead, as
+``sync_beat`` with ``frm_restart``. Every partition drops its buffers and starts its first
+block with the sample whose beat number equals ``sync_beat``, so the four restart on the
+same sample of the array even if one source paused. Frames already started run to the end,
+so their beam blocks are still sent, while every window in progress is cancelled. The top
+ignores ``frm_ready`` and overflow for 16 cycles after ``frm_restart``. When all four are
+ready, the top waits 32 cycles and then issues ``frm_start`` at the next cycle that lies on
+the transforms' 128-cycle grid and at least 512 cycles after the last frame start. The
+transforms therefore never change their slot grid after reset. The first start after a
+reset or a re-lock is a single pulse, and the next frame is due 256 cycles later, because
+the top's block cycle counts from the start decision. Each block of 64 beats between the
+last framed block and ``sync_beat`` counts as one missed beam block.
 
 Beam output
 -----------
@@ -332,13 +350,15 @@ between them is synchronous and timed by STA. A core-domain toggle flop gives th
 partition. Core events are sticky in the core domain until software clears them, and
 control commands are edge-detected in the core domain so that each acts once.
 
-Every flop has a synchronous reset. Each raw reset passes a two-flop synchronizer in its
-own domain, and the top passes the synchronized core reset to the four partitions through
-two register stages, so that all leave reset on the same cycle. Each sample port and the
-delay port have their own enable register beside the port, loaded from the synchronized
-reset, and the beam port's valid register is cleared from the same signal. The ports
-therefore close one cycle after the synchronized reset falls and two cycles before the reset
-reaches the logic behind them. The minimum lengths and the behaviour of each reset
+Control state, valids, counters and status have a synchronous reset. Data and configuration
+registers have none, for example the top's beat-count copies, ``sync_beat``, the frame ages,
+the configuration copies and the ingress write buffer. Each raw reset passes a two-flop
+synchronizer in its own domain, and the top passes the synchronized core reset to the four
+partitions through two register stages, so that all leave reset on the same cycle. Each
+sample port and the delay port have their own enable register beside the port, loaded from
+the synchronized reset, and the beam port's valid register is cleared from the same signal.
+The ports therefore close one cycle after the synchronized reset falls and two cycles before
+the reset reaches the logic behind them. The minimum lengths and the behaviour of each reset
 alone are in the interface specification.
 
 Floorplan
