@@ -593,6 +593,35 @@ drop analysis into ``signoff/dbf_top_bumps.toml``. signoff takes each point as a
 square, so each strap under a pad gets a point every 1.6 um over the pad's height. A bump
 taken as a single point on a 1.6 um strap put half of the first top's drop into M9 alone.
 
+SRAM timing
+-----------
+
+The fake SRAMs come with one typical Liberty view. The constraints scale its arcs and checks
+to each corner by the moves of the kit's own flip-flop, DFFHQNx1, over its three threshold
+flavours, clock slews up to 80 ps and loads up to 11.5 fF. Its clock-to-output grows 1.34 to
+1.53 times at SS and shrinks to 0.70 to 0.79 times at FF, and at SS its setup check grows up
+to 1.74 times and its hold check up to 1.75 times. We take the largest move on the
+pessimistic side of each corner and put the 5% OCV of the other cells on top, so the late
+delay at SS is 1.53 × 1.05 = 1.61, the early delay at FF is 0.70 × 0.95 = 0.66, and the
+checks at SS become 1.84 (hold) and 1.83 (setup). The kit moves both checks down at FF, so
+there they keep the typical value, and the other side of each corner keeps the typical
+view's 10%.
+
+======== =========== ========== ========== ===========
+corner   early delay late delay hold check setup check
+======== =========== ========== ========== ===========
+slow     0.90        1.61       1.84       1.83
+fast     0.66        1.10       1.00       1.00
+typical  0.90        1.10       1.00       1.00
+======== =========== ========== ========== ===========
+
+Sign-off, our own checks and the written timing views take the row of their corner
+(``SIGNOFF_CORNER``, ``VIEW_CORNER``). The flow's sessions hold both corners at once, so they
+take the worse value of each column (0.66, 1.61, 1.84 and 1.83). The macros' 50 ps hold
+check, for example, becomes 92 ps at SS. These views are scaled rather than characterized,
+so every SRAM timing figure in this document, and every slow or fast corner figure of a path
+that starts or ends at an SRAM, is an estimate.
+
 Clock trees
 -----------
 
@@ -617,8 +646,8 @@ Each SRAM then gets a BUFx12 leaf buffer of its own beside its clock pins, drive
 branch above the nearest register leaf, so that it is clocked at the level of its registers.
 Hung directly on a register leaf, the SRAM's clock pins would slow that leaf's far flops. The
 SDC is then read again, so that the port budgets count from the registers' mean arrival. The
-SRAM clock pins get 15 ps of hold uncertainty in the flow, because the macros' 50 ps hold time
-rests on a typical view alone.
+SRAM clock pins get 15 ps of hold uncertainty in the flow, because their hold checks are
+scaled from a typical view (SRAM timing).
 
 Top
 ~~~
@@ -646,9 +675,10 @@ early. We add delay buffers after the ``ctl_clk`` port until the mean late arriv
 registers, which includes the divider's 60 ps late source latency from the SDC, is within
 10 ps of ``core_clk``'s.
 
-Each of these choices serves one kind of path. SRAM inputs need about 50 ps of hold, so an
-SRAM clocked ahead of its registers needs hold buffers on every address, data and enable pin,
-and clocking it at the leaf level avoids them. Every partition port is registered on both
+Each of these choices serves one kind of path. SRAM inputs need 50 ps of hold at TT and an
+estimated 92 ps at SS (SRAM timing), so an SRAM clocked ahead of its registers needs hold
+buffers on every address, data and enable pin, and clocking it at the leaf level avoids
+them. Every partition port is registered on both
 sides of the boundary and its budget counts from the registers' mean clock arrival. A
 partition whose registers are clocked apart from the top's would lose the difference on
 every boundary path, and signoff holds the registers on port paths close to the mean.
