@@ -607,13 +607,13 @@ checks at SS become 1.84 (hold) and 1.83 (setup). The kit moves both checks down
 there they keep the typical value, and the other side of each corner keeps the typical
 view's 10%.
 
-======== =========== ========== ========== ===========
-corner   early delay late delay hold check setup check
-======== =========== ========== ========== ===========
-slow     0.90        1.61       1.84       1.83
-fast     0.66        1.10       1.00       1.00
-typical  0.90        1.10       1.00       1.00
-======== =========== ========== ========== ===========
+============ =========== ========== ========== ===========
+corner       early delay late delay hold check setup check
+============ =========== ========== ========== ===========
+SS (slow)    0.90        1.61       1.84       1.83
+FF (fast)    0.66        1.10       1.00       1.00
+TT (typical) 0.90        1.10       1.00       1.00
+============ =========== ========== ========== ===========
 
 Sign-off, our own checks and the written timing views take the row of their corner
 (``SIGNOFF_CORNER``, ``VIEW_CORNER``). The flow's sessions hold both corners at once, so they
