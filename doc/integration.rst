@@ -39,8 +39,10 @@ they need none of our helpers. The ECO revision's views are in ``views/dbf_top_e
 and is not a hand-off file.
 
 The SRAMs are the kit's fake macros. Their GDS cells are empty and their Liberty is
-typical only, which the constraints derate by 10% at every corner. A chip with real
-memories replaces the cells and repeats the timing and the layout checks.
+typical only. The constraints scale it to SS and FF by the kit's own flip-flop ratios
+(specification, SRAM timing), so every timing figure on an SRAM path is an estimate. A chip
+with real memories replaces the cells and their views and repeats the timing and the layout
+checks.
 
 Outline, pins and layers
 ------------------------

@@ -123,9 +123,9 @@ gradient forward input            ``g · 2^14`` for samples 0 to 63, zero for 64
 weight increment Δ                ``sat16(rs(G, mu_shift))`` (``sat16(G)`` when mu_shift is 0), or
                                   ``sat16(4·G)`` in a ramp window, G the gradient forward output
 new weight                        ``sat16(W + Δ)``
-initial weight                    ``A·(-j)^k`` for bin k, with A = ``cfg_init_gain`` and -A
-                                  saturated by ``sat16`` (32767 for A = -32768), which is a
-                                  single tap at tap 32 for every A, 0x8000 included
+initial weight                    ``A·(-j)^k`` for bin k, with A = ``cfg_init_gain`` and both A
+                                  and -A taken through ``sat16`` (-32767 and 32767 for A =
+                                  -32768), which is a single tap at tap 32 for every A
 slope sum                         ``sat24(rs(Σ W(k+1)·conj(W(k)), 15))`` over natural bins 0 to
                                   126 of the bank in use
 ================================= ===============================================================
