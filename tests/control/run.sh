@@ -5,7 +5,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${CONTROL_WORK:-$root/build/control_rtl}
 jobs=${NUM_CORES:-2}
-rtl=$root/rtl
+# RTL_DIR runs the benches on another copy of the RTL
+rtl=${RTL_DIR:-$root/rtl}
 tests=$root/tests/control
 
 mkdir -p "$work"

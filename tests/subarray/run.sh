@@ -3,9 +3,11 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+# RTL_DIR runs the benches on another copy of the RTL
+rtl=${RTL_DIR:-$root/rtl}
 work=${SUBARRAY_WORK:-$root/build/subarray_rtl}
 jobs=${NUM_CORES:-2}
-sources=("$root"/rtl/dbf_subarray.sv "$root"/rtl/sa_*.sv "$root"/rtl/mem_*.sv "$root"/macros/fake*.sv)
+sources=("$rtl"/dbf_subarray.sv "$rtl"/sa_*.sv "$rtl"/mem_*.sv "$root"/macros/fake*.sv)
 
 for source in "${sources[@]}"; do
   if [[ ! -f $source ]]; then

@@ -4,6 +4,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+# RTL_DIR runs the benches on another copy of the RTL
+rtl=${RTL_DIR:-$root/rtl}
 work=${TOP_WORK:-$root/build/top_rtl}
 standins=${TOP_STANDINS:-$work/standin}
 jobs=${NUM_CORES:-2}
@@ -27,15 +29,15 @@ run_bench() {
 
 plusargs=()
 extra=("$@")
-run_bench top_cma_tb "$root/tests/top/top_cma_tb.sv" "$root/rtl/top_cma.sv" "$root/rtl/top_cma_product.sv"
-run_bench top_frame_tb "$root/tests/top/top_frame_tb.sv" "$root/rtl/top_frame.sv"
-run_bench top_beam_tb "$root/tests/top/top_beam_tb.sv" "$root/rtl/top_beam.sv" "$root/rtl/mem_rf_128x64.sv" \
+run_bench top_cma_tb "$root/tests/top/top_cma_tb.sv" "$rtl/top_cma.sv" "$rtl/top_cma_product.sv"
+run_bench top_frame_tb "$root/tests/top/top_frame_tb.sv" "$rtl/top_frame.sv"
+run_bench top_beam_tb "$root/tests/top/top_beam_tb.sv" "$rtl/top_beam.sv" "$rtl/mem_rf_128x64.sv" \
   "$root/macros/fakeregfile_128x64.sv"
 
 sources=("$root"/macros/*.sv)
 forced=" ${TOP_FORCE_STANDINS:-} "
 for module in dbf_subarray top_csr top_delay; do
-  if [[ -f $root/rtl/$module.sv && $forced != *" $module "* ]]; then
+  if [[ -f $rtl/$module.sv && $forced != *" $module "* ]]; then
     continue
   fi
   if [[ ! -f $standins/$module.sv ]]; then
@@ -46,7 +48,7 @@ for module in dbf_subarray top_csr top_delay; do
   sources+=("$standins/$module.sv")
   plusargs+=(+standin)
 done
-for source in "$root"/rtl/*.sv; do
+for source in "$rtl"/*.sv; do
   module=$(basename "$source" .sv)
   if [[ $forced != *" $module "* ]]; then
     sources+=("$source")
