@@ -102,6 +102,12 @@ module top_frame_tb;
   longint loading_end = -1;
   int loads_checked = 0;
   int gap_edges [6] = '{8, 9, 10, 11, 138, 139};
+  bit start_before = 1'b0;
+  bit sweeping = 1'b0;
+  longint released = -1;
+  bit first_after_reset = 1'b0;
+  bit [255:0] reset_phases = '0;
+  int reset_starts = 0;
 
   // Expected pulses for every live frame
   function automatic bit at_age(input int age, output bit bank);
@@ -130,6 +136,15 @@ module top_frame_tb;
         ready_from <= cycle;
       end
       locked_model = !waiting || (ready_from >= 0 && cycle >= ready_from + 2);
+      if (frm_start && start_before) begin
+        fail("frm_start in two consecutive cycles");
+      end
+      start_before = frm_start;
+      if (frm_start && first_after_reset && sweeping) begin
+        reset_phases[(cycle - released) % 256] = 1'b1;
+        first_after_reset = 1'b0;
+      end
+      reset_starts += int'(frm_start && sweeping);
       if (frm_start) begin
         if (waiting) begin
           longint wanted;
@@ -253,6 +268,21 @@ module top_frame_tb;
           loads_checked++;
         end
       end
+    end else begin
+      // Reset of the model, which the bench also applies in mid-run
+      frame_zero.delete();
+      frame_bank.delete();
+      last_start <= -100000;
+      ready_from <= -1;
+      restart_at <= -100000;
+      waiting <= 1'b1;
+      frames_started = 0;
+      expected_block = 0;
+      load_cycle = -1;
+      loading_end = -1;
+      start_before = 1'b0;
+      released <= cycle + 1;
+      first_after_reset = 1'b1;
     end
   end
 
@@ -343,7 +373,24 @@ module top_frame_tb;
       step(256 * 4);
     end
 
+    // First lock after a reset at every phase of the free-running block cycle. The start
+    // decision is not on the frame grid there and may fall where the count reads 253.
+    sweeping = 1'b1;
+    for (int phase = 0; phase < 256; phase++) begin
+      rst_n <= 1'b0;
+      frm_ready <= 4'd0;
+      step(3);
+      rst_n <= 1'b1;
+      step(phase);
+      frm_ready <= 4'hF;
+      step(33 + 256 * 2 + 8);
+    end
+    sweeping = 1'b0;
+
     step(2000);
+    if (reset_phases != '1 || reset_starts != 256 * 3) begin
+      fail($sformatf("%0d starts after the resets, first starts at %0d of 256 phases", reset_starts, $countones(reset_phases)));
+    end
     if (missed_events != missed_expected) begin
       fail($sformatf("%0d missed-block events, expected %0d", missed_events, missed_expected));
     end
