@@ -681,25 +681,38 @@ module dbf_top_tb;
   end
 
   // AXI4-Lite on ctl_clk
+  // The master drives and samples at the first core falling edge of each control cycle, well
+  // away from the rising edges. Ready and the response are registers of the slave, and a
+  // master that samples them just after a rising edge sees ready one edge early.
+  task automatic control_cycle();
+    @(posedge ctl_clk);
+    @(negedge core_clk);
+  endtask
+
   task automatic axil_write(input logic [7:0] address, input logic [31:0] data);
     int waited = 0;
-    s_axil_awaddr <= address;
-    s_axil_wdata <= data;
-    s_axil_wstrb <= 4'hF;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wvalid <= 1'b1;
-    s_axil_bready <= 1'b1;
+    control_cycle();
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
     do begin
-      @(posedge ctl_clk);
+      control_cycle();
       waited++;
     end while (!(s_axil_awready && s_axil_wready) && waited < 1000);
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    do begin
-      @(posedge ctl_clk);
+
+    // The transfer is at the next rising edge
+    control_cycle();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (!s_axil_bvalid && waited < 1000) begin
+      control_cycle();
       waited++;
-    end while (!s_axil_bvalid && waited < 1000);
-    s_axil_bready <= 1'b0;
+    end
+    control_cycle();
+    s_axil_bready = 1'b0;
     if (waited >= 1000 || s_axil_bresp !== 2'b00) begin
       fail($sformatf("write of %h to %h: response %b after %0d cycles", data, address, s_axil_bresp, waited));
     end
@@ -707,20 +720,24 @@ module dbf_top_tb;
 
   task automatic axil_read(input logic [7:0] address, output logic [31:0] data);
     int waited = 0;
-    s_axil_araddr <= address;
-    s_axil_arvalid <= 1'b1;
-    s_axil_rready <= 1'b1;
+    control_cycle();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
     do begin
-      @(posedge ctl_clk);
+      control_cycle();
       waited++;
     end while (!s_axil_arready && waited < 1000);
-    s_axil_arvalid <= 1'b0;
-    do begin
-      @(posedge ctl_clk);
+
+    control_cycle();
+    s_axil_arvalid = 1'b0;
+    while (!s_axil_rvalid && waited < 1000) begin
+      control_cycle();
       waited++;
-    end while (!s_axil_rvalid && waited < 1000);
+    end
     data = s_axil_rdata;
-    s_axil_rready <= 1'b0;
+    control_cycle();
+    s_axil_rready = 1'b0;
     if (waited >= 1000 || s_axil_rresp !== 2'b00) begin
       fail($sformatf("read of %h: response %b after %0d cycles", address, s_axil_rresp, waited));
     end
