@@ -164,6 +164,7 @@ module top_csr_tb;
   bit previous_bvalid = 1'b0;
   bit previous_rvalid = 1'b0;
   bit cfg_load_quiet = 1'b1;
+  bit master_reset = 1'b0;
 
   // Scoreboard
   int loads_taken = 0;
@@ -230,15 +231,17 @@ module top_csr_tb;
       if (awready !== wready) begin
         fail("awready and wready differ");
       end
-      if (awready && !(awvalid && wvalid)) begin
+      // A master in a control reset drops its valids under a ready that is already registered
+      if (awready && !(awvalid && wvalid) && !master_reset) begin
         fail("write ready without both valids");
       end
       if (awready && previous_bvalid) begin
         fail("write taken while bvalid is high");
       end
-      if (arready && (!arvalid || previous_rvalid)) begin
+      if (arready && ((!arvalid && !master_reset) || previous_rvalid)) begin
         fail("read ready without arvalid or with a response waiting");
       end
+      master_reset = 1'b0;
       if (write_take && read_take) begin
         same_cycle_pairs++;
       end
@@ -839,6 +842,53 @@ module top_csr_tb;
       join
       control_cycles(12);
       check_commands($sformatf("traffic and reset kind %0d", kind));
+    end
+
+    // A write of load and adapt to CONTROL and a read, both seen at edge e with ready
+    // registered there. The control reset pin falls before e+1 and the master drops its valids
+    // but keeps address and data, so no transfer, command or response may follow, although
+    // ready is still high at e+1.
+    begin
+      int responses;
+      int loads;
+      control_cycles(2);
+      loads = load_pulses;
+      responses = 0;
+      awaddr = 8'h04;
+      wdata = 32'h0000_0101;
+      wstrb = 4'hF;
+      araddr = 8'h18;
+      awvalid = 1'b1;
+      wvalid = 1'b1;
+      arvalid = 1'b1;
+      @(posedge ctl_clk);
+      #0.25;
+      if (!(awready && wready && arready)) begin
+        fail("ready not registered at the edge before the control reset");
+      end
+      ctl_pin_n = 1'b0;
+      master_reset = 1'b1;
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+      arvalid = 1'b0;
+      repeat (2 * CTL_RESET_CYCLES) begin
+        @(posedge core_clk);
+        #0.25;
+        responses += int'(bvalid) + int'(rvalid);
+      end
+      ctl_pin_n = 1'b1;
+      repeat (16) begin
+        @(posedge core_clk);
+        #0.25;
+        responses += int'(bvalid) + int'(rvalid);
+      end
+      if (responses != 0 || load_pulses != loads) begin
+        fail($sformatf("write and read dropped in a control reset: %0d response cycles, %0d load pulses",
+                       responses, load_pulses - loads));
+      end
+      check_commands("transfers dropped in a control reset");
+      expect_read(8'h04, 32'h0);
+      expect_read(8'h18, 32'h1000);
     end
 
     control_cycles(4);
