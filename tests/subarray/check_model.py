@@ -84,6 +84,38 @@ def ramp_window(mark, base):
     return max(0, offset // 64 + (1 if offset % 64 == 0 else 2) - 6)
 
 
+def initial_weights(gain):
+    """A·(-j)^k at position p, bin k = bitrev7(p); -A saturates like every weight."""
+    negated = sat(-gain, 16)
+    return [[(gain, 0), (0, negated), (negated, 0), (0, gain)][bitrev7(p) % 4] for p in range(N)]
+
+
+def load_drops_step(load, mark, segment):
+    """A load from cycle 11 of the frame after the ramp window up to the swap cancels the window."""
+    window = ramp_window(mark, segment["base"])
+    if len(segment["frames"]) <= window:
+        return False
+    distance = load - segment["starts"][segment["frames"][window]]
+    return 256 + 11 <= distance < 6 * 256 + 139
+
+
+def check_initial(segment, loads, failures):
+    """With adaptation off, every frame that starts three blocks after a load runs on its weights."""
+    checked = 0
+    for frame, bank in sorted(segment["weights"].items()):
+        start = segment["starts"].get(frame)
+        done = [gain for time, gain in loads if start is not None and time + 3 * 256 <= start]
+        if not done:
+            continue
+        expected = initial_weights(done[-1])
+        if bank != expected:
+            bad = [p for p in range(N) if bank[p] != expected[p]]
+            failures.append(f"initial weights in frame {frame}: {len(bad)} differ, first at position {bad[0]}: "
+                            f"{bank[bad[0]]}, expected {expected[bad[0]]}")
+        checked += 1
+    return checked
+
+
 def check_segment(segment, mu, ramp_samples, marks, failures):
     """One framing: frames numbered from 0, block b starting at beat base + 64*b."""
     base = segment["base"]
@@ -134,6 +166,10 @@ def check_segment(segment, mu, ramp_samples, marks, failures):
                 cos_value, sin_value = twiddle((-bitrev7(p) * ramp_samples) % N)
                 rotated = (rs(wi * cos_value + wq * sin_value, 14), rs(wq * cos_value - wi * sin_value, 14))
                 acc.append(((rotated[0] - wi) << 9, (rotated[1] - wq) << 9))
+        elif window < 3:
+            failures.append(f"window {order[window]}: an update from frame {window} of its framing, with no "
+                            f"ramp window due")
+            continue
         else:
             acc = [(0, 0)] * N
             for b in range(window - 3, window + 1):
@@ -167,7 +203,10 @@ def main():
     mu = None
     ramp_samples = None
     mark = None
-    segments = [{"base": 0, "frames": [], "spec": {}, "errors": {}, "weights": {}, "slopes": [], "marks": []}]
+    loads = []
+    adaptive = False
+    segments = [{"base": 0, "frames": [], "starts": {}, "spec": {}, "errors": {}, "weights": {}, "slopes": [],
+                 "marks": []}]
     for line in log:
         fields = line.split()
         if not fields:
@@ -178,12 +217,21 @@ def main():
             pending = []
             if mark is not None and len(current["frames"]) <= ramp_window(mark, current["base"]) + 6:
                 pending = [mark]
-            segments.append({"base": int(fields[2]), "frames": [], "spec": {}, "errors": {}, "weights": {},
-                             "slopes": [], "marks": pending})
+            segments.append({"base": int(fields[2]), "frames": [], "starts": {}, "spec": {}, "errors": {},
+                             "weights": {}, "slopes": [], "marks": pending})
         elif fields[0] == "MU":
             mu = int(fields[1])
         elif fields[0] == "FRAME":
             current["frames"].append(int(fields[1]))
+            current["starts"][int(fields[1])] = int(fields[2])
+        elif fields[0] == "LOAD":
+            loads.append((int(fields[1]), int(fields[2])))
+            # A load that cancels the ramp window drops the step, also for a later framing
+            if mark is not None and mark in current["marks"] and load_drops_step(int(fields[1]), mark, current):
+                current["marks"].remove(mark)
+                mark = None
+        elif fields[0] == "ADAPT":
+            adaptive = adaptive or fields[2] == "1"
         elif fields[0] == "SPEC":
             current["spec"][(int(fields[1]), int(fields[2]))] = int(fields[3], 16)
         elif fields[0] == "ERR":
@@ -203,17 +251,21 @@ def main():
     failures = []
     checked = 0
     updates = 0
+    initial = 0
     for segment in segments:
         if not segment["frames"]:
             continue
         segment_checked, segment_updates = check_segment(segment, mu, ramp_samples, segment["marks"], failures)
         checked += segment_checked
         updates += segment_updates
-    print(f"weighted bins checked: {checked}, updates checked: {updates}")
+        # Without adaptation only a step can move the weights after a load
+        if not adaptive and not segment["marks"]:
+            initial += check_initial(segment, loads, failures)
+    print(f"weighted bins checked: {checked}, updates checked: {updates}, frames on initial weights: {initial}")
 
     for failure in failures[:20]:
         print("FAIL", failure)
-    if failures or updates == 0 or checked == 0:
+    if failures or checked == 0 or (updates == 0 if adaptive else initial == 0):
         print(f"model check failed: {len(failures)} differences")
         sys.exit(1)
     print("model check passed")

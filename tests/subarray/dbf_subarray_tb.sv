@@ -80,8 +80,19 @@ module dbf_subarray_tb;
   logic dump = 1'b0;
   int   mu_value;
 
+  // +frozen runs with adaptation off throughout, +init_gain sets INIT_GAIN, and
+  // +step_cancelled adds a delay step whose ramp window a load cancels before a re-framing
+  logic frozen = 1'b0;
+  logic step_cancelled = 1'b0;
+  int   gain_value;
+
   initial begin
     dump = $test$plusargs("dump");
+    frozen = $test$plusargs("frozen");
+    step_cancelled = $test$plusargs("step_cancelled");
+    if ($value$plusargs("init_gain=%d", gain_value)) begin
+      cfg_init_gain = 16'(gain_value);
+    end
     if ($value$plusargs("mu=%d", mu_value)) begin
       cfg_mu_shift = 4'(mu_value);
     end
@@ -371,10 +382,14 @@ module dbf_subarray_tb;
 
   // Beat count: a beat taken at edge k+1 is counted on the port in cycle k+3
   int handshakes = 0;
+  int mark_beat = -1;
   int counted[3] = '{0, 0, 0};
 
   always @(posedge clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
+      if (s_axis_tuser) begin
+        mark_beat = handshakes;
+      end
       if (dump && s_axis_tuser) begin
         $display("MARK %0d", handshakes);
       end
@@ -426,6 +441,23 @@ module dbf_subarray_tb;
   int load_at = 0;
   int restart_frames = 0;
 
+  task automatic load_weights();
+    cfg_load = 1'b1;
+    load_at = now;
+    if (dump) begin
+      $display("LOAD %0d %0d", now, $signed(cfg_init_gain));
+    end
+    @(negedge clk);
+    cfg_load = 1'b0;
+  endtask
+
+  task automatic set_adapt(input logic value);
+    cfg_adapt = value;
+    if (dump) begin
+      $display("ADAPT %0d %0d", now, value);
+    end
+  endtask
+
   function automatic real magnitude(input real value);
     return value < 0.0 ? -value : value;
   endfunction
@@ -443,11 +475,12 @@ module dbf_subarray_tb;
 
     // Load the weights while the first blocks arrive, then adapt with zero error
     repeat (100) @(negedge clk);
-    cfg_load = 1'b1;
-    @(negedge clk);
-    cfg_load = 1'b0;
+    load_weights();
+    if (frozen) begin
+      frozen_run();
+    end
     repeat (900) @(negedge clk);
-    cfg_adapt = 1'b1;
+    set_adapt(1'b1);
     phase = STEADY;
     wait (slopes == 3);
     steady_slopes = slopes;
@@ -476,10 +509,7 @@ module dbf_subarray_tb;
     // Weight load in mid-run with zero error: windows in flight are cancelled and the
     // initial weights come back
     phase = LOAD;
-    load_at = now;
-    cfg_load = 1'b1;
-    @(negedge clk);
-    cfg_load = 1'b0;
+    load_weights();
     load_slopes = slopes;
     wait (slopes == load_slopes + 2);
 
@@ -523,6 +553,54 @@ module dbf_subarray_tb;
     end
     $finish;
   end
+
+  // Adaptation stays off, so after the load every frame must run on the initial weights,
+  // which check_model.py compares. With +step_cancelled a step is requested and marked, and
+  // the load is placed two frames after its ramp window, which it cancels. Frames then stop
+  // for a re-framing before the step's own frame, and the new framing must not take up the
+  // dropped step.
+  task automatic frozen_run();
+    int ramp_frame;
+    int restart_frames;
+    wait (frames == 6);
+    if (step_cancelled) begin
+      ramp_valid = 1'b1;
+      ramp_samples = 8'(STEP);
+      @(negedge clk);
+      ramp_valid = 1'b0;
+      mark_at = beat + 3;
+      wait (mark_beat >= 0);
+
+      // Frame w - 6 of the step, w the first frame wholly after the stepped beat
+      ramp_frame = (mark_beat + 768) / 64 + (((mark_beat + 768) % 64 == 0) ? 1 : 2) - 6;
+      wait (frames == ramp_frame + 3);
+      repeat (100) @(negedge clk);
+      load_weights();
+      wait (frames == ramp_frame + 4);
+      repeat (100) @(negedge clk);
+      lost = 1'b1;
+      wait (restarts == 1);
+      if (frames != ramp_frame + 4) begin
+        fail($sformatf("re-framing after frame %0d, the ramp window ends at frame %0d", frames - 1, ramp_frame));
+      end
+      restart_frames = frames;
+      wait (frames == restart_frames + 10);
+    end else begin
+      wait (frames == 16);
+    end
+    repeat (256 * 2) @(negedge clk);
+    if (stalls != 0 || slopes != 0 || overflows != 0) begin
+      fail($sformatf("%0d source stalls, %0d slopes, %0d overflows with adaptation off", stalls, slopes, overflows));
+    end
+    $display("frames %0d, restarts %0d, overflows %0d, slopes %0d, stalls %0d, mark on beat %0d", frames, restarts,
+             overflows, slopes, stalls, mark_beat);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
 
   // Slope values. The initial weights give (0, -127*A^2/2^15) and keep it while the error is
   // zero. The ramp R(k) = W^(-k*STEP) moves the tap from 32 to 32 - STEP, which turns the

@@ -28,7 +28,8 @@ verilator --binary --timing --assert -j "$jobs" -Wno-fatal --top-module dbf_suba
 
 # Each run must end in BENCH PASS, and its log must match the model
 status=0
-runs=("+mu=3" "+mu=3 +flood" "+mu=0 +burst_offset=96" "+mu=1 +burst_offset=250")
+runs=("+mu=3" "+mu=3 +flood" "+mu=0 +burst_offset=96" "+mu=1 +burst_offset=250" "+frozen +init_gain=32768"
+  "+frozen +step_cancelled")
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   # shellcheck disable=SC2086
