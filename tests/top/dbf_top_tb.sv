@@ -358,6 +358,10 @@ module dbf_top_tb;
   bit relock_pending = 1'b1;
   int spaced_starts = 0;
 
+  // Block cycles at which the first frame start after a core reset was decided
+  logic [7:0] block_cycle_before;
+  logic [255:0] reset_decisions = '0;
+
   // Delay port state
   bit dly_stalled = 1'b0;
   logic [9:0] dly_last;
@@ -477,6 +481,10 @@ module dbf_top_tb;
       restart_cycle <= cycle;
       ready_all_cycle <= -1;
       relock_pending <= 1'b1;
+    end
+    block_cycle_before <= dut.u_frame.block_cycle;
+    if (dut.frm_start && relock_pending && last_start_cycle < 0) begin
+      reset_decisions[block_cycle_before] = 1'b1;
     end
     if (dut.frm_start) begin
       if (relock_pending) begin
@@ -928,6 +936,33 @@ module dbf_top_tb;
     axil_write(8'h04, 32'h0000_0003);
     wait_cycles(256 * 8);
     check_counters("end");
+
+    // Core resets of 80 cycles with the sources starting 20 to 35 cycles before the pin
+    // rises. Their beats wait for the ports to open, so the first frame start after each reset
+    // is decided at a different cycle of the block count, which runs freely from the reset.
+    // The sources start on the same phase of their four-cycle beat grid every time, so that
+    // the lead alone moves the decision.
+    for (int lead = 20; lead < 36; lead++) begin
+      sources_on = 1'b0;
+      wait_cycles(16);
+      while ((cycle + 80 - lead) % 4 != 0) begin
+        wait_cycles(1);
+      end
+      fork
+        core_reset(80);
+        begin
+          @(negedge core_clk);
+          wait_cycles(80 - lead);
+          restart_bookkeeping();
+          sources_on = 1'b1;
+        end
+      join
+      wait_cycles(256 * 3 + 64);
+    end
+    check_counters("resets with the sources running");
+    if (!reset_decisions[253]) begin
+      fail($sformatf("no first start after a reset decided at block cycle 253, block cycles %h", reset_decisions));
+    end
 
     if (beam_nonzero < 64 * 20 || error_nonzero < 128 * 10) begin
       fail($sformatf("only %0d non-zero beam beats and %0d non-zero error bins compared", beam_nonzero, error_nonzero));
