@@ -85,9 +85,10 @@ def ramp_window(mark, base):
 
 
 def initial_weights(gain):
-    """A·(-j)^k at position p, bin k = bitrev7(p); -A saturates like every weight."""
+    """A·(-j)^k at position p, bin k = bitrev7(p); A and -A saturate like every weight."""
+    amplitude = sat(gain, 16)
     negated = sat(-gain, 16)
-    return [[(gain, 0), (0, negated), (negated, 0), (0, gain)][bitrev7(p) % 4] for p in range(N)]
+    return [[(amplitude, 0), (0, negated), (negated, 0), (0, amplitude)][bitrev7(p) % 4] for p in range(N)]
 
 
 def load_drops_step(load, mark, segment):
