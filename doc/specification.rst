@@ -495,6 +495,15 @@ shorts a few nanometres into the partition's obstruction, so the strips of every
 get routing obstructions on all six layers, between the grid's straps, and only M7 runs
 over a partition.
 
+The north channel's buses turn down into the top region at its two north corners, and the
+placer used to pack the cells that they feed right up to the partitions' halo there, which
+left the router a 1 um gap beside the partition. Soft placement blockages therefore keep
+global placement out of a 4 um column inside the region, from 12 um below the channel to the
+die edge, and out of the channel's lower half for 20 um beside each corner
+(``flow/top/place_blocks.tcl``). Repair and legalization may still use them. On a placement
+with the partition's placed views, the column beside ``u_sa1`` held 3% cells by area and
+the band 10%, against 53% just east of the column.
+
 Routing moves clock arrivals and slews away from the global route's estimate, so the routed
 top is repaired once more on its own extraction before its final report
 (``flow/top/route_repair.tcl``, in place of the flow's fill step, which adds no metal fill

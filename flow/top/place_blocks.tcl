@@ -47,3 +47,29 @@ dict for {side roles} $::macro_columns {
     set y [expr {[ord::dbu_to_microns [$box yMax]] + $::macro_stack_gap}]
   }
 }
+
+# Corner keep-outs
+# The north channel's buses turn down into the top region at its two north
+# corners, and the placer packed the cells that they feed right up to the
+# partitions' halo there, so the router was left a 1 um gap beside the
+# partition and no room to turn. Soft blockages keep global placement out of
+# a column inside the region and a band in the channel's lower half beside
+# each corner; repair and legalization may still use them.
+set keepout_column 4.0
+set keepout_depth 12.0
+set keepout_band 20.0
+set channel_y1 [ord::dbu_to_microns [[[$block findInst u_sa1] getBBox] yMax]]
+set channel_y2 [expr {$channel_y1 + $::north_channel / 2}]
+set die_y2 [ord::dbu_to_microns [$die yMax]]
+set keepouts [list \
+  [list $region_x1 [expr {$channel_y1 - $keepout_depth}] [expr {$region_x1 + $keepout_column}] $die_y2] \
+  [list [expr {$region_x1 - $keepout_band}] $channel_y1 $region_x1 $channel_y2] \
+  [list [expr {$region_x2 - $keepout_column}] [expr {$channel_y1 - $keepout_depth}] $region_x2 $die_y2] \
+  [list $region_x2 $channel_y1 [expr {$region_x2 + $keepout_band}] $channel_y2]]
+foreach box $keepouts {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+}
+utl::info FLW 966 [format "Corner keep-outs: %d soft blockages, %.1f um columns and %.1f um bands" \
+  [llength $keepouts] $keepout_column $keepout_band]
