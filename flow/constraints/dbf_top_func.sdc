@@ -31,8 +31,11 @@ set_timing_derate -late 1.05
 # 11.5 fF) with the 5% OCV on top: clock-to-output 1.53 at SS and 0.70 at FF, setup 1.74 and
 # hold 1.75 at SS. At FF both checks move down by the kit, so they keep the typical value. The
 # other side of each corner keeps the typical view's 10%. The flow's sessions hold both
-# corners at once, so they take the worse value of each. Sign-off names its corners after the
-# kit (SS, TT, FF) and our own scripts by role.
+# corners at once, so they take the worse delays and setup check, but the hold check of FF.
+# There the data is fastest, and a path that holds 50 ps and the flow's 15 ps macro margin at
+# FF holds 92 ps at SS; with 92 ps at both corners hold repair put buffers into setup-critical
+# SRAM inputs. Sign-off names its corners after the kit (SS, TT, FF) and our own scripts by
+# role.
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set sram_corner $::env(SIGNOFF_CORNER)
 } elseif {[info exists ::env(VIEW_CORNER)]} {
@@ -47,7 +50,7 @@ switch $sram_corner {
   FF {set sram_derates {0.66 1.10 1.00 1.00}}
   typical -
   TT {set sram_derates {0.90 1.10 1.00 1.00}}
-  default {set sram_derates {0.66 1.61 1.84 1.83}}
+  default {set sram_derates {0.66 1.61 1.00 1.83}}
 }
 lassign $sram_derates sram_early sram_late sram_hold sram_setup
 set sram_cells [get_lib_cells {*/fakeregfile_* */fakeram*}]

@@ -105,5 +105,11 @@ export CLOCK_SLEW_LIMIT       = 80
 export MIN_CLK_ROUTING_LAYER  = M4
 
 # Routing
+# The stage's timing repair left one 22-load net 0.5 ps over the slew limit,
+# and routing took it to 124.7 ps at SS, so slew is repaired once more after
+# it (grt_slew.tcl), at least one round and at most three.
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_slew.tcl
+export GRT_SLEW_ROUNDS              = 3
+export GRT_SLEW_ALWAYS              = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
