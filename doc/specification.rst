@@ -625,8 +625,11 @@ TT (typical) 0.90        1.10       1.00       1.00
 ============ =========== ========== ========== ===========
 
 Sign-off, our own checks and the written timing views take the row of their corner
-(``SIGNOFF_CORNER``, ``VIEW_CORNER``). The flow's sessions hold both corners at once, so they
-take the worse value of each column (0.66, 1.61, 1.84 and 1.83). The macros' 50 ps hold
+(``SIGNOFF_CORNER``, ``VIEW_CORNER``). The flow's sessions hold both corners at once. They
+take the worse delays and setup check (0.66, 1.61 and 1.83) but the hold check of FF (1.00),
+where the data is fastest. A path that holds 50 ps and the flow's 15 ps macro margin at FF
+arrives about twice as late at SS and holds the 92 ps there, while 92 ps at FF made hold
+repair pad setup-critical SRAM inputs. The macros' 50 ps hold
 check, for example, becomes 92 ps at SS. These views are scaled rather than characterized,
 so every SRAM timing figure in this document, and every slow or fast corner figure of a path
 that starts or ends at an SRAM, is an estimate.
