@@ -38,6 +38,12 @@ eco-top, third trial          GDS           +4.4     0        +5.3 FF  not read 
 eco-top, fourth trial         route         -22.3    not read +3.2 FF  not read  0   586 touched
 eco-top, fifth trial          placement     not read not read not read not read  not not read
 eco-top, sixth trial          GDS           +2.1     0        +4.2 FF  not read  1   481 touched
+make-signoff, third start     GDS           -7.9     -0.013   +4.8     0         0   7,365 um2
+  (partition)
+partition, FF hold check      global route  +0.33    0        +15.0    0         not not read
+  and slew rounds
+make-signoff, third start     global route  +0.26    not read not read 0         not not read
+  (top)
 eco-top, seventh trial        route         not read not read not read not read  25  528 touched
 make signoff (partition)      GDS           +7.9     0        +2.6 FF  0         0   7,229 um2
 make signoff 2 (partition)    GDS           +8.3     0        +3.0 FF  0         0   7,229 um2
@@ -54,7 +60,10 @@ row's setup the flow's own final report (its hold and area are from its sign-off
 rows of make signoff's second run, on 14 threads, are from its sign-off runs (the top's
 overflow is its global route's, and its DRC the route repair's router count). The scan pins
 and strips row is the flow's global route report of the top built at 1 thread with those
-two changes (runs/make-signoff.rst). The ECO rows give
+two changes (runs/make-signoff.rst). The third start's partition row is its signoff run's, with hold the worst over the
+corners, and its area the cell area; the rerun with the FF hold check and the top of the
+third start give their global route reports, the rerun's hold at the flow's 15 ps margin
+(runs/make-signoff.rst). The ECO rows give
 the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
 are also signoff's.
 

@@ -375,3 +375,71 @@ In the second run, the top's ECO wrote no database, so the ECO top's views, sign
 own checks and scan shift did not run. The top with the new scan pins and strips has not
 finished its detailed routing, and the route repair that reads the constraints again has
 not run.
+
+Third start, after the RTL repairs and the SRAM corner scaling
+--------------------------------------------------------------
+
+The RTL changed in ``4fda69a`` and ``8edb8e7`` (frame start after reset, INIT_GAIN 0x8000,
+the AXI4-Lite handshake at a control reset and a step that a load dropped), and the
+constraints in ``7c09db1`` scale the fake SRAMs' typical view to SS and FF (specification,
+SRAM timing), so both levels were laid out again. ``make signoff NUM_CORES=11
+SIGNOFF_CORES=11`` started in a fresh clone of ``8edb8e7`` with an empty build folder on a
+new machine. During the partition's routing the clone was brought to ``54fc64e`` (tests,
+documents and the top's corner keep-outs), which touches no input of a partition stage.
+
+=================== ========== ============
+stage               time       peak memory
+=================== ========== ============
+synthesis           4 min      0.5 GB
+global placement    13 min     1.2 GB
+clock tree          7 min      1.6 GB
+global route        19 min     2.2 GB
+detailed route      49 min     19.9 GB
+final report        5 min      2.3 GB
+=================== ========== ============
+
+Under the new derates the flow closed setup (global route +0.08 ps, final report +4.44 ps),
+and detailed routing went from 12,277 violations to 0 in 8 iterations. The partition's
+sign-off ran by hand in the clone with the Makefile's command on 4 threads while the top was
+built (``make signoff-subarray SIGNOFF_CORES=4``, 43 minutes)::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.007876 ns (at least 0), u_xform/u_pair0/first_re[12]$_DFF_P_/QN
+            to u_xform/u_pair0/u_second_delay/u_macro/wdata_in[22]; 2 of 9686 endpoints miss, by 0.013 ns in all
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 22 pins over; worst u_xform/u_twiddle1/u_table/_229_/B 0.1247 ns (at most 0.12)
+    FAIL  record       14 of 15 items passed
+            fail wire_length_um: 2.4188e+05, recorded as 2.3583e+05 (within 4.72e+03)
+    figures: ... cell_area_um2=7365 ... power_mw=60.304 ... setup_slack_ns=-0.007876 hold_slack_ns=0.004834 ...
+    SIGNOFF FAIL dbf_subarray (not signed off): 25 passed; failed: slack, electrical, record
+
+Every other check passed, sdc among them, so sign-off takes the corner-scaled SRAM derates
+as no easier than the specification's. Hold at SS, where the SRAMs' hold check is now 92 ps,
+passes. The SS setup path into the stage 2 delay line carries four hold buffers. The flow's
+sessions hold both corners and had taken the SS hold check at FF as well, so hold repair
+padded the SRAM inputs for 92 ps at the fast corner (2,942 hold buffers at the clock tree
+stage and 786 at global routing). The slew pins are the 22 loads of one ``INVx2`` net, which
+the global routing stage's timing repair left 0.5 ps over the limit and routing took to
+124.7 ps. The record fails on wire length alone, 2.6% over the recorded partition's.
+
+Two flow changes followed in ``62bef86``: the flow's two-corner sessions take the SRAMs' FF
+hold check (1.00), and the partition repairs slew once more after the global routing
+stage's timing repair (``flow/grt_slew.tcl``, shared with the top). The partition was run
+again from its placement in the main build folder on 4 threads. Its clock tree and global
+routing inserted 2,873 hold buffers in all (3,728 before) and global routing read setup
++0.33 ps and hold +15 ps at its margin, but the slew rounds did not mend the net: repair
+passes over it and 13 pins stay 0.1 to 0.5 ps over the limit::
+
+    [INFO FLW-0951] Global route: 13 pins over the slew limit after 3 repair rounds
+
+Why repair skips that net was not found. This partition was in detailed routing at the time
+of writing (12,109 violations after its first iteration).
+
+The top started in the clone on the third start's partition views, with the corner
+keep-outs (``54fc64e``). Its global routing read setup +0.26 ps with 0 overflow, and its
+detailed routing had 18,020 violations after the first iteration (16,588 in the second run,
+18,202 for the top with the closed strips alone) at the time of writing. Whether the
+keep-outs clear ``u_sa1``'s corner is not known yet.
+
+Not run: the top's detailed routing to its end, its route repair, views and sign-off, our
+own checks on either level, the scan shift on the new layouts and both ECOs.

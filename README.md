@@ -9,60 +9,59 @@ top level, `dbf_top`, with four instances of one hardened partition, `dbf_subarr
 
 ![routed top](runs/pictures/dbf_top_route.png)
 
-**Status: not signed off.** `make signoff` has now run from a clean checkout through both
-levels, their sign-off, our own checks and the ECO steps (its second start, on 14 threads,
-runs/make-signoff.rst; pictured above). In that run the partition says SIGNOFF PASS (setup
-+8.3 ps, hold +3.0 ps) and so does its ECO revision (0.29% of instances touched, setup
-+3.4 ps, hold +5.2 ps at 10 ps of uncertainty, no pin over 80 ps). The top built to GDS, and
-its signoff run passes 25 checks, among them electrical, clocks, equivalence, LVS, IR drop,
-the gate-level runs and coverage, but fails four. Setup misses by 49.2 ps at SS on the path
-to `scan_out[8]`, because the pin placer had put that pin at the south end of the west
-edge. Two router violations lie in the strip that the partition's abstract leaves open
-inside `u_sa1`'s east edge. levels and record fail because make merged the partition's GDS
-again after its signoff run had judged it. drc fails only on M4 plates inside the
-partitions, which signoff does not cover with the SRAMs' pins there, a fault of the command.
-Each of the four has a change in the flow since: the scan pins stay beside the north
-channel, the partitions' strips are closed to the top's routing on M1 to M6, the GDS is
-merged only from a newer database, and the route repair reads the constraints again once
-the clock arrivals have moved. A top built with the first two reached global routing with
-no overflow and +0.5 ps; in its detailed routing, unfinished at the time of writing, the
-violations still gather at that corner of `u_sa1`, now at its outline. Our own checks on the second run's top
-pass but flat timing, on the same path (-73.0 ps), and the scan shift passes through all 11
-chains. The top's ECO in that run reached 0 router violations but broke its
-own setup rule on the same `scan_out[8]` path (-17.6 ps) and left 30 pins over 80 ps, so it
-wrote no database and its signoff run and checks could not run. Its best trial so far, the
-sixth (runs/eco-top.rst), meets the ECO's own rules (setup +2.1 ps at SS, hold +4.2 ps at
-FF at 10 ps of uncertainty, 0.93% of instances touched) but leaves 7 pins over 80 ps and 1
-router violation at `u_sa1`'s edge. The ECO revision of the top is therefore not signed off.
-The top recorded before (runs/top-route-repair.rst) passes every signoff check but drc,
-with setup +9.4 ps and hold +4.5 ps. `make views-top` writes the top's own abstract,
-Liberty and constraints for the chip (doc/integration.rst). Open items are listed in
-`signoff/pending`.
+**Status: not signed off.** The RTL was repaired for four defects found after layout (a
+second frame start one cycle after the first after a reset, a two-tap initial weight set for
+INIT_GAIN 0x8000, an AXI4-Lite write or read taken at a control reset that the master had
+withdrawn, and a step that a load had dropped coming back after a loss of lock). Each has a
+test in the unit benches that fails on the RTL before the repair. The constraints now scale
+the fake SRAMs' typical view to SS and FF by the kit's own flip-flop ratios (specification,
+SRAM timing), so every figure on an SRAM path is an estimate. Both levels are being laid out
+again for these changes in `make signoff`'s third start (runs/make-signoff.rst).
 
-**RTL freeze.** The RTL (`rtl/`, `macros/`) is frozen at commit `afab2ff`, the last one
-that changed it. Later RTL changes need a reason from a report, a review or a failing
-test, stated in the commit.
+In that run the partition routed to 0 violations and its signoff run passes 25 checks, sdc
+among them, but says SIGNOFF FAIL on three: setup misses by 7.9 ps at SS into an SRAM input,
+22 pins of one net read 124.7 ps against the 120 ps slew limit, and the record's wire length
+is 2.6% over the last recorded partition. The setup miss came from hold buffers that the
+flow put into SRAM inputs for the SS hold check at FF, which the flow no longer does; a
+partition rerun with that change read +0.33 ps at global routing but keeps 13 pins just over
+the slew limit, and was still routing at the time of writing. The top of the third start,
+with the scan pins, closed strips and new corner keep-outs, reached global routing with no
+overflow and +0.26 ps and was in detailed routing. Neither level's ECO revision has run on
+the new layouts.
+
+The figures of the second start, on the RTL before the repairs and with the SRAMs derated
+10% at every corner, stand in the table below where no new figure exists yet, and are
+marked so. In that run the partition and its ECO said SIGNOFF PASS, and the top failed on
+setup to `scan_out[8]` (-49.2 ps), two router violations at `u_sa1`'s north-east corner, and
+levels and record; its ECO wrote no database. `make views-top` writes the top's own
+abstract, Liberty and constraints for the chip (doc/integration.rst). Open items are listed
+in `signoff/pending`. No ECO script or patch was made for the repairs, since both levels are
+laid out anew.
+
+**RTL freeze.** The RTL (`rtl/`, `macros/`) was frozen at `afab2ff` and changed since only
+for the four defects above (`4fda69a`, `8edb8e7`). Later RTL changes need a reason from a
+report, a review or a failing test, stated in the commit.
 
 ## Targets and results
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
 | output block period (`bench_block_cycles`) | at most 256 cycles | 256 | `signoff run signoff/dbf_top.toml --only bench` |
-| bench on the RTL, against the reference model | every run passes | 12 of 12 runs pass, every beam beat bit-exact | same |
-| mutants caught at the top (all modules, control logic) | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `make ci` |
-| mutants caught in the partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make ci`, runs/partition-outline.rst |
-| coverage of the partition's RTL (lines, branches) | 90% | 98.9%, 98.0% | `make ci`, runs/partition-outline.rst |
+| bench on the RTL, against the reference model | every run passes | 16 of 16 items pass, every beam beat bit-exact, on the repaired RTL | same |
+| mutants caught at the top (all modules, control logic) | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 on the repaired RTL | `make ci` |
+| mutants caught in the partition | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 on the repaired RTL | `make ci` |
+| coverage of the partition's RTL (lines, branches) | 90% | 98.9%, 97.8% on the repaired RTL | `make ci` |
 | weights of a window in use by | F(n+7) | F(n+6) | specification schedule; `python3 model/schedule.py` |
 | loop convergence at MU_SHIFT 8 | converges | CMA cost 14 dB down by block 480 | `python3 model/convergence.py` |
-| partition cells | about 22,000 (66,000 at most synthesized) | 48,978 synthesized | runs/partition-outline.rst |
+| partition cells | about 22,000 (66,000 at most synthesized) | 49,183 synthesized | runs/make-signoff.rst, third start |
 | top cells (own logic) | about 18,000 (54,000 at most) | 42,729 synthesized | runs/top-outline.rst |
-| routed partition, setup at SS, hold at FF | 0 ps or better | +8.6 ps, +2.7 ps; SIGNOFF PASS | runs/partition-outline.rst |
-| ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | setup +3.8 ps, hold +4.6 ps, 0 pins over 80 ps, 0.28% touched; SIGNOFF PASS | runs/eco-subarray.rst |
+| routed partition, setup at SS, hold at FF | 0 ps or better | third start, SRAM corner-scaled (estimate): setup -7.9 ps (2 SRAM inputs), hold +4.8 ps, 22 pins at up to 124.7 ps slew; SIGNOFF FAIL. Second start, SRAMs derated 10%: +8.3 ps, +3.0 ps; SIGNOFF PASS | runs/make-signoff.rst |
+| ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | not run on the new layout; before the repairs, SRAMs derated 10%: setup +3.8 ps, hold +4.6 ps, 0 pins over 80 ps, 0.28% touched; SIGNOFF PASS | runs/eco-subarray.rst |
 | ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | sixth trial: setup +2.1 ps, hold +4.2 ps, 7 pins over 80 ps (5 of them on side-channel nets), 0.93% touched, 1 router violation; in make signoff's second run: setup -17.6 ps, 30 pins over 80 ps, 1.02% touched, no database written; not signed off | runs/eco-top.rst, runs/make-signoff.rst |
-| routed top, setup at SS, hold at FF | 0 ps or better | setup +9.4 ps, hold +4.5 ps; flat timing setup +8.6 ps, hold -8.6 ps at FF in shift since the ready input lost the beam load | runs/top-route-repair.rst, runs/eco-top.rst |
-| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
+| routed top, setup at SS, hold at FF | 0 ps or better | before the repairs, SRAMs derated 10%: setup +9.4 ps, hold +4.5 ps; flat timing setup +8.6 ps, hold -8.6 ps at FF in shift since the ready input lost the beam load | runs/top-route-repair.rst, runs/eco-top.rst |
+| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
-| max transition | 120 ps | partition: 0 pins over, worst 118.0 ps; top: 0 pins over | runs/partition-outline.rst, runs/top-route-repair.rst |
+| max transition | 120 ps | partition, third start: 22 pins over, worst 124.7 ps (second start: 0 pins over, worst 118.0 ps); top: 0 pins over before the repairs | runs/partition-outline.rst, runs/top-route-repair.rst |
 | clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top: passes, worst 71.7 ps | `make check-clock-slew` |
 | clock-pin slew at TT (signoff) | 60 ps | partition 21.7 ps; top passes | runs/partition-outline.rst, runs/top-route-repair.rst |
 | static IR drop | 0.5% in the partition, 1.5% at the top, 2% summed | partition 0.25% VDD, 0.31% VSS; top 0.80%, 0.80%; summed 1.05%, 1.11% | runs/partition-outline.rst, runs/top-route-repair.rst, `make check-ir` |
@@ -72,6 +71,11 @@ test, stated in the commit.
 | DRC, LVS | clean | partition clean; top: LVS and routing clean, drc fails only M4.W.3 inside the partitions (signoff does not draw their SRAMs' pins; listed in `signoff/pending`) | runs/partition-outline.rst, runs/top-route-repair.rst |
 | scan shift through every chain at 100 MHz | every bit | 11 of 11 top chains, 8 of them through the partitions, on the repaired top and on the top of make signoff's second run | `make scan-top`, runs/top-route-repair.rst, runs/make-signoff.rst |
 | early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci` |
+
+Rows that give no third-start figure come from runs before the RTL repairs, with the SRAMs
+derated 10% at every corner; they describe layouts that the current RTL and constraints no
+longer build. Every timing figure on an SRAM path rests on a scaled typical view and is an
+estimate.
 
 ## Layout of the repository
 
