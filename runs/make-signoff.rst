@@ -432,8 +432,18 @@ passes over it and 13 pins stay 0.1 to 0.5 ps over the limit::
 
     [INFO FLW-0951] Global route: 13 pins over the slew limit after 3 repair rounds
 
-Why repair skips that net was not found. This partition was in detailed routing at the time
-of writing (12,109 violations after its first iteration).
+A probe on the rerun's global route database found the cause. The net is a constant: its
+``INVx2`` is driven by a ``TIELOx1`` that synthesis left in the twiddle table, so no path is
+timed through it and repair passes over it, while the slew on its 21 loads is still read::
+
+    Driver pins
+     u_xform/u_twiddle1/u_table/_213__4606/L output (TIELOx1_ASAP7_75t_L)
+    ...
+    No paths found.
+
+A tie of the other polarity for the loads is the fix and has not been made. This partition
+was in detailed routing at the time of writing (12,109 violations after its first
+iteration).
 
 The top started in the clone on the third start's partition views, with the corner
 keep-outs (``54fc64e``). Its global routing read setup +0.26 ps with 0 overflow, and its

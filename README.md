@@ -23,8 +23,10 @@ among them, but says SIGNOFF FAIL on three: setup misses by 7.9 ps at SS into an
 22 pins of one net read 124.7 ps against the 120 ps slew limit, and the record's wire length
 is 2.6% over the last recorded partition. The setup miss came from hold buffers that the
 flow put into SRAM inputs for the SS hold check at FF, which the flow no longer does; a
-partition rerun with that change read +0.33 ps at global routing but keeps 13 pins just over
-the slew limit, and was still routing at the time of writing. The top of the third start,
+partition rerun with that change read +0.33 ps at global routing and was still routing at
+the time of writing. The slew pins are the loads of a constant net (an inverter on a tie
+cell that synthesis left in the twiddle table), which repair passes over; that is not mended
+yet. The top of the third start,
 with the scan pins, closed strips and new corner keep-outs, reached global routing with no
 overflow and +0.26 ps and was in detailed routing. Neither level's ECO revision has run on
 the new layouts.
