@@ -14,8 +14,12 @@ proc dfflibmap {args} {
 
 # Modules that are flattened into their users whatever their size. The weight
 # multiplier also forms the slope products with a constant conjugate and a zero
-# offset, which fold away only once it is part of its user. The slang front end
-# names each instance's copy MODULE$PATH, so we match the names by prefix.
+# offset, which fold away only once it is part of its user, and a quarter-wave
+# table takes constant angle bits from a twiddle unit with a step. Kept apart,
+# one table was left with an inverter on a tie cell driving 21 loads, a
+# constant net that repair does not time and whose slew read 124.7 ps. The
+# slang front end names each instance's copy MODULE$PATH, so we match the names
+# by prefix.
 proc keep_hierarchy {args} {
   yosys keep_hierarchy {*}$args
   foreach module [env_var_or_empty SYNTH_DISSOLVE_MODULES] {

@@ -18,7 +18,7 @@ export CLOCK_GATE_MIN_FLOPS      = 8
 export CORNER                    = WC
 export SYNTH_HIERARCHICAL        = 1
 export SYNTH_MINIMUM_KEEP_SIZE   = 0
-export SYNTH_DISSOLVE_MODULES    = sa_weight_cmul
+export SYNTH_DISSOLVE_MODULES    = sa_weight_cmul sa_quarter_wave
 export ADDER_MAP_FILE            =
 # ABC against -noabc on the first synthesis of the partition: 65,700 cells
 # and 22.5% SLVT against 68,500 and 29.3%, and -331 ps against -432 ps after

@@ -21,6 +21,9 @@ export CLOCK_GATE_MIN_FLOPS      = 8
 export CORNER                    = WC
 export SYNTH_HIERARCHICAL        = 1
 export SYNTH_MINIMUM_KEEP_SIZE   = 0
+# The quarter-wave tables take constant angle bits from a twiddle unit with a
+# step, which fold only once the table is part of its user.
+export SYNTH_DISSOLVE_MODULES    = sa_quarter_wave
 export ADDER_MAP_FILE            =
 # ABC as at the partition. With SLVT offered, ABC made 36.7% of the top's
 # cells SLVT, over the 28% limit, and without it the shared transform missed
