@@ -441,7 +441,10 @@ timed through it and repair passes over it, while the slew on its 21 loads is st
     ...
     No paths found.
 
-A tie of the other polarity for the loads is the fix and has not been made. This partition
+Since ``0263fea`` synthesis flattens the quarter-wave tables into their twiddle units at both
+levels, as it does the weight multiplier, so the constant angle bits fold into the table. A
+synthesis of the partition with it has no inverter on a tie cell; it has not been placed.
+The rerun above started before it, from the third start's placement. This partition
 was in detailed routing at the time of writing (12,109 violations after its first
 iteration).
 

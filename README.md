@@ -25,8 +25,8 @@ is 2.6% over the last recorded partition. The setup miss came from hold buffers 
 flow put into SRAM inputs for the SS hold check at FF, which the flow no longer does; a
 partition rerun with that change read +0.33 ps at global routing and was still routing at
 the time of writing. The slew pins are the loads of a constant net (an inverter on a tie
-cell that synthesis left in the twiddle table), which repair passes over; that is not mended
-yet. The top of the third start,
+cell that synthesis left in the twiddle table), which repair passes over. Synthesis now
+flattens those tables so that the constant folds; no layout has been made with that yet. The top of the third start,
 with the scan pins, closed strips and new corner keep-outs, reached global routing with no
 overflow and +0.26 ps and was in detailed routing. Neither level's ECO revision has run on
 the new layouts.
