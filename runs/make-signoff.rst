@@ -450,9 +450,17 @@ iteration).
 
 The top started in the clone on the third start's partition views, with the corner
 keep-outs (``54fc64e``). Its global routing read setup +0.26 ps with 0 overflow, and its
-detailed routing had 18,020 violations after the first iteration (16,588 in the second run,
-18,202 for the top with the closed strips alone) at the time of writing. Whether the
-keep-outs clear ``u_sa1``'s corner is not known yet.
+detailed routing counted, after iterations 0 to 15::
+
+    this top:       18020 3392 2247 114 25 22 22 4 4 4 4 4 4 4 6 6
+    second run:     16588 2984 2044 212 71 71 22 22 14 14 14 13 13 4 4 4
+    closed strips:  18202 3674 2174 281 124 84 81 81 29
+
+The 15th iteration's four violations are M6 spacing of ``net13464`` to VDD and VSS at
+x 221.1 to 221.7 um, y 158.3 um, beside ``u_sa1``'s east edge 4.5 um below its corner, an M3
+spacing at ``u_sa2``'s south-west corner (293.9, 4.0 um) and an M4 spacing to an obstruction
+at ``u_sa2``'s west edge (290.8, 11.8 um). None lies at the corner where every earlier top
+gathered its violations, but the routing had not ended at the time of writing.
 
 Not run: the top's detailed routing to its end, its route repair, views and sign-off, our
 own checks on either level, the scan shift on the new layouts and both ECOs.

@@ -26,8 +26,7 @@ flow put into SRAM inputs for the SS hold check at FF, which the flow no longer 
 partition rerun with that change read +0.33 ps at global routing and was still routing at
 the time of writing. The slew pins are the loads of a constant net (an inverter on a tie
 cell that synthesis left in the twiddle table), which repair passes over. Synthesis now
-flattens those tables so that the constant folds; no layout has been made with that yet. The top of the third start, with the scan pins, closed strips and new corner keep-outs, reached global routing with no
-overflow and +0.26 ps and was in detailed routing. Neither level's ECO revision has run on
+flattens those tables so that the constant folds; no layout has been made with that yet. The top of the third start, with the scan pins, closed strips and new corner keep-outs, reached global routing with no overflow and +0.26 ps, and its detailed routing was down to 4 to 6 violations from its 7th iteration, none at the corner where every earlier top gathered them; it had not finished. Neither level's ECO revision has run on
 the new layouts.
 
 The picture above is the routed top of the second start. The figures of the second start, on the RTL before the repairs and with the SRAMs derated
