@@ -497,9 +497,12 @@ ECO_TOP_RESULTS = $(WORK_HOME)/results/asap7/dbf_top/$(ECO_VARIANT)
 # stays within the revision's 2 um. Detailed routing stops after its 10th
 # iteration in the partition and its 25th at the top, whose third trial held
 # 2 violations from its 7th to its 10th, none of which took over 3 minutes.
+# What it leaves gets two rounds of cell moves and rerouting of 4 iterations
+# each, in which a cell moves at most 8 sites (0.43 um).
 ECO_SETTINGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10 \
 	ECO_MACRO_HOLD_MARGIN=$(shell echo $$(($(ECO_HOLD_UNCERTAINTY) + 10))) ECO_ROOM=2 ECO_MAX_DISPLACEMENT=10 \
-	ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) ECO_RESIZED_DISPLACEMENT="1 1"
+	ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) ECO_RESIZED_DISPLACEMENT="1 1" \
+	ECO_CLEAR_ROUNDS=2 ECO_CLEAR_END_ITER=4 ECO_CLEAR_REACH=1
 ORFS_ECO_SUBARRAY = $(ORFS_SUBARRAY) $(ECO_SETTINGS) ECO_SLEW_MARGIN=5 ECO_DRT_END_ITER=10
 ORFS_ECO_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" \
 	SUBARRAY_VIEWS=$(ECO_SUBARRAY_VIEWS) SUBARRAY_GDS=$(ECO_SUBARRAY_RESULTS)/6_final.gds $(ECO_SETTINGS) \

@@ -539,8 +539,14 @@ after its final extraction. The repair then works in this order:
    buffer that finds no row within reach is taken out again. The changed nets are routed
    again through incremental global and detailed routing, and the fill goes back in. Detailed routing stops after its iteration 10 (counted from 0). It passes over the whole die
    whatever the number of changed nets, and once held a last violation for 27 more
-   iterations of up to 15 minutes each, so whatever it leaves is named in the log and
-   judged by the sign-off DRC item.
+   iterations of up to 15 minutes each. The last few violations of every top so far
+   have stayed beside a partition's edge for tens of iterations, so further iterations
+   are not the remedy. Instead, each cell with a pin on a net that a violation names,
+   within 1 um of the violation, moves along its row into space that only fill holds
+   (up to 4 sites in the first round and 8 in the second). This gives its pins other
+   access points and its nets a new global route. The wires of the named nets and of the
+   moved cells' nets are routed again, with detailed routing stopped after its iteration 4.
+   Whatever two such rounds leave is named in the log and judged by the sign-off DRC item.
 
 Power grid
 ----------
@@ -724,8 +730,8 @@ its scan enable joins ``scan_en``. The test enables of the clock gates that synt
 also join ``scan_en``. DFFHQx4 has no scan twin, so the flow does not use it, and the swap
 stops if a plain flop is left.
 
-After global placement, ``flow/scan_stitch.tcl`` stitches each partition into two chains by
-location. The flops are split at the median x, the west half forming chain 0 and the east half
+After global placement, ``flow/scan_stitch.tcl`` (called from ``flow/global_place_post.tcl``)
+stitches each partition into two chains by location. The flops are split at the median x, the west half forming chain 0 and the east half
 chain 1. Each half is cut into an even number of vertical strips about 3 um wide, and a chain
 runs down one strip and up the next, so that it starts and ends at the north edge beside the
 scan pins. A buffer at each scan pin drives or receives the chain, and no chain ends on the
@@ -734,6 +740,13 @@ shifted through a chain of n flops comes out inverted n times. The floorplan che
 traces both chains from ``scan_out`` to ``scan_in`` and requires every scan flop on a chain
 and the two lengths within four flops of each other. make signoff runs the same check on
 the top's placement, where it also requires every scan pin beside the north channel.
+
+The same hook then gives every load of a tie cell its own tie cell again. The placement
+stage's ``remove_buffers`` takes out the buffers that synthesis puts between a tie cell and a
+module's port, so the tie cell takes over their loads. In the partition, three ``TIELOx1`` in
+the twiddle units drove 44 to 46 Booth digit inputs of a multiplier each, 52 of them over the
+slew limit at global routing (up to 180 ps), and repair passes over constant nets. The hook stops the flow if a tie cell still drives more
+than one load.
 
 ========================= ================================ ============
 ``scan_in``, ``scan_out`` chain                            clock
@@ -808,7 +821,9 @@ global routing and detailed routing. If the router stops with DRT-1231 on a pin 
 access point, the cell that owns the pin moves by the fewest sites along its row, up to
 eight, to a place that only fill holds, and all its nets are routed again; this is tried
 twice, and a third stop destroys every signal wire and routes the whole block again on its
-global route guides. Fill goes back in, the layout is extracted, and the
+global route guides. Violations that detailed routing leaves get the route repair's two
+rounds of cell moves and rerouting (Floorplan, Top), in which a cell moves at most
+0.43 um. Fill goes back in, the layout is extracted, and the
 script writes ``6_1_fill.odb`` and its SDC. The flow's final report and GDS merge then make
 ``6_final.odb``, ``.v``, ``.spef`` and ``.gds`` of the variant.
 

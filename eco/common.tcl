@@ -612,6 +612,87 @@ proc route_violations {report} {
   return $count
 }
 
+# Violations in a router report, each as its net names and box in DBU
+proc route_violation_list {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set violations {}
+  set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+    set names {}
+    foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend names $name
+    }
+    set box {}
+    foreach value [list $x0 $y0 $x1 $y1] {
+      lappend box [expr {round($value * $dbu)}]
+    }
+    lappend violations [list $names {*}$box]
+  }
+  if {[llength $violations] != [route_violations $report]} {
+    error "$report: [route_violations $report] violations, [llength $violations] of them with a box"
+  }
+  return $violations
+}
+
+# Violations that detailed routing leaves tend to stay through its further
+# iterations: every top so far held its last few beside a partition's edge
+# for tens of iterations. In each round the cells with a pin on a named net
+# within reach of a violation move along their row by a few sites, which
+# gives their pins other access points and their nets a new global route,
+# and the wires of those nets and of the named nets are routed again.
+# Returns the violations left.
+proc eco_clear_violations {report arguments rounds reach} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violations [route_violation_list $report]
+    if {![llength $violations]} {
+      return 0
+    }
+    global_route -start_incremental
+    set nets [dict create]
+    set moved {}
+    foreach violation $violations {
+      lassign $violation names x0 y0 x1 y1
+      if {![llength $names]} {
+        utl::warn FLW 949 "Violation at [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] um names no net and stays"
+      }
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "$report names net $name, which the database does not hold"
+        }
+        dict set nets $name $net
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set box [$inst getBBox]
+          if {[$inst getName] in $moved || [$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach
+              || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} {
+            continue
+          }
+          if {[eco_shift_cell $inst [expr {4 * $round}]] == 0} {
+            continue
+          }
+          lappend moved [$inst getName]
+          foreach pin [$inst getITerms] {
+            set other [$pin getNet]
+            if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+              dict set nets [$other getName] $other
+            }
+          }
+        }
+      }
+    }
+    utl::info FLW 948 "Violation round $round: [llength $violations] violations, [llength $moved] cells moved, [eco_destroy_wires [dict values $nets]] nets to route again"
+    global_route -end_incremental
+    eco_detailed_route $arguments
+  }
+  return [route_violations $report]
+}
+
 # A cell moved along its row by the fewest sites, up to the given number, to
 # a place that no other cell but fill holds; the fill there is removed (the
 # flow fills again after routing). Blocks and fixed cells stay. Returns the

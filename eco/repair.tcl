@@ -104,6 +104,10 @@ set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 eco_detailed_route [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $::env(ECO_DRT_END_ITER)]
 set left [route_violations $drc_report]
+if {$left > 0} {
+  set left [eco_clear_violations $drc_report [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter $::env(ECO_CLEAR_END_ITER)] $::env(ECO_CLEAR_ROUNDS) $::env(ECO_CLEAR_REACH)]
+}
 if {$left != 0} {
   utl::report "ECO: detailed routing left [expr {$left < 0 ? "an unknown number of" : $left}] violations after its iteration $::env(ECO_DRT_END_ITER)"
 }

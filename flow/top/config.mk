@@ -79,7 +79,7 @@ export IO_PLACER_V          = M5
 export SCAN_EN_FREE          = 1
 export PLACE_DENSITY        ?= 0.60
 export GPL_TIMING_DRIVEN     = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # Each clock has chains of its own, named by their scan pin bits. Bits 0 to 7
 # pass to the partitions.
 export SCAN_CHAINS           = core_clk 8 core_clk 9 ctl_clk 10
@@ -205,6 +205,11 @@ export ROUTE_REPAIR_SETUP_MARGIN             = 10
 export ROUTE_REPAIR_ROOM                     = 2
 export ROUTE_REPAIR_MAX_DISPLACEMENT         = 10
 export ROUTE_REPAIR_DRT_END_ITER             = 10
+# Violations still left get up to two rounds of cell moves and rerouting
+# (eco_clear_violations), each stopping after its 4th iteration.
+export ROUTE_REPAIR_CLEAR_ROUNDS             = 2
+export ROUTE_REPAIR_CLEAR_END_ITER           = 4
+export ROUTE_REPAIR_CLEAR_REACH              = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top/layer_rc.tcl

@@ -281,6 +281,10 @@ if {$left < 0} {
   utl::warn FLW 972 "Route repair: the router wrote no report $drc_report"
 }
 if {$left > 0} {
+  set left [eco_clear_violations $drc_report [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter $::env(ROUTE_REPAIR_CLEAR_END_ITER)] $::env(ROUTE_REPAIR_CLEAR_ROUNDS) $::env(ROUTE_REPAIR_CLEAR_REACH)]
+}
+if {$left > 0} {
   utl::warn FLW 971 "Route repair: detailed routing left $left violations after its iteration $::env(ROUTE_REPAIR_DRT_END_ITER) (see $drc_report)"
 }
 if {![design_is_routed]} {
