@@ -462,5 +462,30 @@ spacing at ``u_sa2``'s south-west corner (293.9, 4.0 um) and an M4 spacing to an
 at ``u_sa2``'s west edge (290.8, 11.8 um). None lies at the corner where every earlier top
 gathered its violations, but the routing had not ended at the time of writing.
 
+The build folder outlived the stop that ended the run, so its log shows how the top's
+routing went on. From its 29th iteration to its 60th, where the stop ended it, it held the
+same two violations::
+
+    18020 3392 2247 114 25 22 22 4 4 4 4 4 4 4 6 6 4 4 4 4 4 8 22 4 4 4 4 4 6 2 2 2 ... 2
+
+    violation type: Metal Spacing
+        srcs: inst:u_sa2 net:u_beam/net16782
+        bbox = (294.4800, 3.9830) - (294.4980, 4.0000) on Layer M3
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:u_xform/u_rotate0/net17689
+        bbox = (290.8190, 11.4720) - (290.8800, 11.4960) on Layer M4
+
+Both lie at ``u_sa2``'s south-west corner (290.88, 4.0 um), on nets from the top region to
+buffers in the south channel below ``u_sa2``. The first is an M3 wire end 17 nm from the
+partition's outline above the output pin of ``u_beam/place16784`` (``BUFx5``, row at
+2.97 um), the second an M4 wire end 61 nm from the strip obstruction inside ``u_sa2``'s west
+edge. As at ``u_sa1``'s corner before, further iterations do not move such a violation, and
+the route repair's detailed routing stops after 10. Its script therefore got a last step,
+shared with both ECOs (``eco_clear_violations`` in ``eco/common.tcl``): each cell with a pin
+on a net that a violation names, within 1 um of it, moves along its row by up to 4 sites
+(8 in a second round) into space that only fill holds, which changes its pins' access
+points and gives its nets a new global route, and those nets are routed again with detailed
+routing stopped after its iteration 4.
+
 Not run: the top's detailed routing to its end, its route repair, views and sign-off, our
 own checks on either level, the scan shift on the new layouts and both ECOs.
