@@ -473,7 +473,7 @@ Each subarray's stream pins lie on the south edge under its partition (``flow/to
 The beam and delay ports are on the north edge over the top region, and the two clocks are in
 an 8 um window at the middle of that edge, from 252.14 to 260.14 um. AXI4-Lite, the resets and
 scan are on the west edge, the scan pins within the north channel's 8 um, where every chain
-enters its partition and the top's own chains end. The top routes signals on M2 to M7. Over a partition only M7 is
+enters its partition and the top's own chains end, and the rest below it. The top routes signals on M2 to M7. Over a partition only M7 is
 open, so most wires between the partitions and the top region run in the north channel. M8
 and M9 carry the supply mesh alone.
 

@@ -32,4 +32,7 @@ set_io_pin_constraint -pin_names [get_ports {m_axis_beam_* dly_*}] \
 set north_channel_bottom [ord::dbu_to_microns [[[$block findInst u_sa0] getBBox] yMax]]
 set_io_pin_constraint -pin_names [get_ports scan_*] \
   -region [format "left:%.3f-%.3f" $north_channel_bottom [ord::dbu_to_microns [$die yMax]]]
-set_io_pin_constraint -pin_names [get_ports {s_axil_* core_rst_n ctl_rst_n}] -region left:*
+# The control port and the resets keep to the edge below the scan pins' span,
+# which then holds slots for every scan pin.
+set_io_pin_constraint -pin_names [get_ports {s_axil_* core_rst_n ctl_rst_n}] \
+  -region [format "left:%.3f-%.3f" [ord::dbu_to_microns [$die yMin]] $north_channel_bottom]
