@@ -51,12 +51,13 @@ a source that sends at most one beat every two cycles is never stalled. Every ac
 counts, including beats that are discarded while the block waits for lock.
 
 A block is 64 consecutive accepted beats. A partition holds three blocks. A block takes its
-slot with its first beat and frees it after cycle 64 of the frame that reads it as the old
-half. A first beat that finds all three slots taken is accepted and discarded, an overflow
-is recorded and lock is lost. A stream that sends one beat every four cycles may therefore
-deliver its blocks up to 160 cycles earlier than the last stream to complete a block did at
-lock, less the cycles by which the first frame then waited for the transforms' slot grid
-(none after a reset, up to 127 at a re-lock).
+slot with its first beat and frees it for a first beat accepted at the port in cycle 64 or
+later of the frame that reads it as the old half. A first beat that finds all three slots
+taken is accepted and discarded, an overflow is recorded and lock is lost. A stream that
+sends one beat every four cycles may therefore deliver its blocks up to 160 cycles earlier
+than the last stream to complete a block did at lock, less the cycles by which the first
+frame then waited for the transforms' slot grid (none after a reset, up to 127 at a
+re-lock).
 
 Delay requests and the step mark
 --------------------------------

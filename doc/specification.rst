@@ -350,8 +350,9 @@ between them is synchronous and timed by STA. A core-domain toggle flop gives th
 partition. Core events are sticky in the core domain until software clears them, and
 control commands are edge-detected in the core domain so that each acts once.
 
-Control state, valids, counters and status have a synchronous reset. Data and configuration
-registers have none, for example the top's beat-count copies, ``sync_beat``, the frame ages,
+Control state, valids, status and the event counters have a synchronous reset. Data and
+configuration registers have none, and neither do the counters that a start pulse or the delay
+handshake restarts, for example the top's beat-count copies, ``sync_beat``, the frame ages,
 the configuration copies and the ingress write buffer. Each raw reset passes a two-flop
 synchronizer in its own domain, and the top passes the synchronized core reset to the four
 partitions through two register stages, so that all leave reset on the same cycle. Each
