@@ -61,9 +61,19 @@ finish-subarray:
 # and left a GDS that the partition's sign-off had not judged, which the top's
 # levels item then failed. The GDS is merged again only when the final
 # database is newer.
+# The routed partition is repaired once more on its own extraction, in place
+# of the flow's fill step, as the top is.
 final-subarray:
+	$(ORFS_SUBARRAY) $(SUBARRAY_RESULTS)/5_route.odb $(SUBARRAY_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(SUBARRAY_RESULTS)/6_1_fill.odb
 	$(ORFS_SUBARRAY) $(SUBARRAY_LOGS)/6_report.log $(SUBARRAY_RESULTS)/6_final.v $(SUBARRAY_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory $(SUBARRAY_RESULTS)/6_final.gds
+
+$(SUBARRAY_RESULTS)/5_route.spef: $(SUBARRAY_RESULTS)/5_route.odb
+	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=6_0_route_extract
+
+$(SUBARRAY_RESULTS)/6_1_fill.odb: $(SUBARRAY_RESULTS)/5_route.spef
+	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/subarray/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair
 
 $(SUBARRAY_RESULTS)/6_final.gds: $(SUBARRAY_RESULTS)/6_final.odb
 	$(ORFS_SUBARRAY) do-gds
@@ -138,7 +148,7 @@ route-top:
 finish-top: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/5_route.spef: $(TOP_RESULTS)/5_route.odb
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/route_extract.tcl RUN_LOG_NAME_STEM=6_0_route_extract
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=6_0_route_extract
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.spef
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair

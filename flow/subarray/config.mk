@@ -88,6 +88,21 @@ export HOLD_SLACK_MARGIN = 15
 # 5 ps and 10 ps more
 export MACRO_HOLD_MARGIN = 15
 
+# Route repair (flow/subarray/route_repair.tcl), in place of the fill step
+# Hold keeps 10 ps, which covers flat timing's reading inside the block, and
+# setup 10 ps for the nets that the repair changes, which are timed by
+# estimate until they are routed. Changed cells may move 10 um; fill is
+# cleared 2 um around each first. The router stops after its iteration 10,
+# and what it leaves gets two rounds of cell moves and rerouting.
+export ROUTE_REPAIR_HOLD_MARGIN      = 10
+export ROUTE_REPAIR_SETUP_MARGIN     = 10
+export ROUTE_REPAIR_ROOM             = 2
+export ROUTE_REPAIR_MAX_DISPLACEMENT = 10
+export ROUTE_REPAIR_DRT_END_ITER     = 10
+export ROUTE_REPAIR_CLEAR_ROUNDS     = 2
+export ROUTE_REPAIR_CLEAR_END_ITER   = 4
+export ROUTE_REPAIR_CLEAR_REACH      = 1
+
 # Clock tree
 # The SDC is read again once the tree is built, so that the port budgets
 # count from the registers' mean arrival.

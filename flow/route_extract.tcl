@@ -1,4 +1,4 @@
-# Extraction of the routed top for its repair, in a session of its own
+# Extraction of a routed level for its route repair, in a session of its own
 
 # Extraction rewrites the wires that it reads and drops the router's patches,
 # so this session writes no database. Extracted in the repair's own session,
