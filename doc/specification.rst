@@ -433,6 +433,16 @@ north 0.65 to 0.95     69.36 to 101.37 ``spec_data``, ``spec_valid``
 The partition routes signals on M2 to M6 and its clock tree on M4 to M6. Its supply pins are
 the M6 straps of its power grid.
 
+Timing repair at global routing judges wires by their estimates, and the routed partition
+can read a few picoseconds less at SS on paths that it closed there, such as the inputs of
+the transforms' delay lines, which also carry hold buffers for the SRAMs' hold check at FF.
+The routed partition is therefore repaired once more on its own extraction before its final
+report (``flow/subarray/route_repair.tcl``, in place of the flow's fill step), as the top is
+(Top): hold to a 10 ps margin, then setup to a 10 ps margin without taking buffers out, since
+a hold buffer that setup repair took out would undo the hold repair. The changed cells are
+placed within 10 um and their nets routed again; what detailed routing leaves after its 10th
+iteration gets the top's two rounds of cell moves and rerouting.
+
 Top
 ~~~
 
@@ -508,7 +518,7 @@ the band 10%, against 53% just east of the column.
 Routing moves clock arrivals and slews away from the global route's estimate, so the routed
 top is repaired once more on its own extraction before its final report
 (``flow/top/route_repair.tcl``, in place of the flow's fill step, which adds no metal fill
-in this kit). The extraction runs in a session of its own (``flow/top/route_extract.tcl``),
+in this kit). The extraction runs in a session of its own (``flow/route_extract.tcl``),
 because it rewrites the wires that it reads. The port budgets count from the register whose
 clock arrives nearest the clock's mean, which the constraints choose when they are read, so
 the repair reads them again once the routed parasitics are in, after its clock moves and

@@ -381,6 +381,21 @@ proc eco_make_room {changed reach} {
   return [dict size $removed]
 }
 
+# Every fill and decap cell is removed before the changed nets are routed,
+# and the level is filled again after routing, as the flow fills after its
+# detailed routing, so that the router works among the same cells as the
+# flow's did. Returns the number removed.
+proc eco_remove_fill {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # Legalize the changed cells alone: every other cell is locked meanwhile and
 # gets its own status back after. The check of the whole placement is left out
 # while new cells still stand where repair put them.

@@ -95,7 +95,11 @@ set reroute [eco_changed_nets $connections [eco_touched $before]]
 
 # Route
 set touched [eco_touched $before]
-utl::report "ECO: [eco_destroy_wires $reroute] nets to route again, around [llength $touched] touched cells"
+# Repair itself removes the wires of the nets that it changes; the others
+# among them lose theirs here.
+eco_destroy_wires $reroute
+utl::report "ECO: [llength $reroute] nets to route again, around [llength $touched] touched cells"
+utl::report "ECO: [eco_remove_fill] fill and decap cells removed until the level is routed"
 global_route -end_incremental
 # At the top the router sweeps the whole die and can hold a last violation for
 # hours, so it stops after its iteration ECO_DRT_END_ITER, counted from 0, and

@@ -56,7 +56,12 @@ set changed [eco_place_changed $changed $room $::env(ROUTE_REPAIR_MAX_DISPLACEME
 # their rail pins on VDD and VSS.
 global_connect
 set touched [eco_touched $before]
-utl::info FLW 967 "Route repair: [eco_destroy_wires [eco_changed_nets $connections $touched]] nets to route again, around [llength $touched] touched cells"
+# Repair itself removes the wires of the nets that it changes; the others
+# among them lose theirs here.
+set reroute [eco_changed_nets $connections $touched]
+eco_destroy_wires $reroute
+utl::info FLW 967 "Route repair: [llength $reroute] nets to route again, around [llength $touched] touched cells"
+utl::info FLW 966 "Route repair: [eco_remove_fill] fill and decap cells removed until the level is routed"
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/route_repair_drc.rpt
 eco_detailed_route [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
