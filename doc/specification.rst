@@ -548,7 +548,16 @@ after its final extraction. The repair then works in this order:
    trial read -3.6 ps of flat hold from ``scan_in[8]``.
 #. The changed cells are legalized within 10 um while every other cell stays, and a new
    buffer that finds no row within reach is taken out again. The changed nets are routed
-   again through incremental global and detailed routing, and the fill goes back in. Detailed routing stops after its iteration 10 (counted from 0). It passes over the whole die
+   again through incremental global and detailed routing, and the fill goes back in.
+   Every fill and decap cell is removed before detailed routing and placed again after
+   it, as the flow fills after its own detailed routing, and the nets that keep their
+   wires lose the non-default rules that clock tree synthesis gave them. A routing session
+   that loads finished wires judges them against those rules afresh: the partition's route
+   repair, before it did so, read 172, 140 and then up to 295 M1 and M2 spacing violations
+   in its first three iterations, nearly all between clock roots or gated clock nets and
+   VDD or VSS, on a partition that its own routing had left clean. The wires stay as they
+   are, and the sign-off DRC judges them by the layer rules.
+   Detailed routing stops after its iteration 10 (counted from 0). It passes over the whole die
    whatever the number of changed nets, and once held a last violation for 27 more
    iterations of up to 15 minutes each. The last few violations of every top so far
    have stayed beside a partition's edge for tens of iterations, so further iterations
@@ -827,8 +836,10 @@ within reach, the fill is cleared within 6 um and then 10 um and the placement i
 again. Every other cell is locked while
 the new and resized cells are legalized, and gets its status back after. The wires of every
 net whose pins changed, which takes in pin swaps and the loads that a clone or buffer took
-over, and of every net of a touched cell are destroyed and routed again through incremental
-global routing and detailed routing. If the router stops with DRT-1231 on a pin without an
+over, and of every net of a touched cell are destroyed (repair itself removes the wires of
+the nets that it changes) and routed again through incremental global routing and detailed
+routing, with every fill and decap cell taken out until routing ends and the routed nets released
+from their non-default rules, as in the route repairs (Top). If the router stops with DRT-1231 on a pin without an
 access point, the cell that owns the pin moves by the fewest sites along its row, up to
 eight, to a place that only fill holds, and all its nets are routed again; this is tried
 twice, and a third stop destroys every signal wire and routes the whole block again on its

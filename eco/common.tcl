@@ -396,6 +396,27 @@ proc eco_remove_fill {} {
   return $removed
 }
 
+# The clock tree's nets carry the non-default rules that its synthesis gave
+# them, and a detailed routing session that loads their finished wires judges
+# them against those rules afresh: on the fourth start's routed partition,
+# which its own routing had left with no violation, the route repair's first
+# iteration read 172 M1 and M2 spacing violations, nearly all between the
+# clock roots or gated clock nets and VDD or VSS, its second 140, and its
+# third rose to 295 before it was stopped. Nets that keep their wires
+# therefore lose the rule before routing; their wires stay as they are, and
+# the sign-off DRC judges them by the layer rules. Returns the number
+# released.
+proc eco_release_routed_ndrs {} {
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  return $released
+}
+
 # Legalize the changed cells alone: every other cell is locked meanwhile and
 # gets its own status back after. The check of the whole placement is left out
 # while new cells still stand where repair put them.

@@ -100,6 +100,7 @@ set touched [eco_touched $before]
 eco_destroy_wires $reroute
 utl::report "ECO: [llength $reroute] nets to route again, around [llength $touched] touched cells"
 utl::report "ECO: [eco_remove_fill] fill and decap cells removed until the level is routed"
+utl::report "ECO: [eco_release_routed_ndrs] routed nets released from their non-default rules"
 global_route -end_incremental
 # At the top the router sweeps the whole die and can hold a last violation for
 # hours, so it stops after its iteration ECO_DRT_END_ITER, counted from 0, and

@@ -62,6 +62,7 @@ set reroute [eco_changed_nets $connections $touched]
 eco_destroy_wires $reroute
 utl::info FLW 967 "Route repair: [llength $reroute] nets to route again, around [llength $touched] touched cells"
 utl::info FLW 966 "Route repair: [eco_remove_fill] fill and decap cells removed until the level is routed"
+utl::info FLW 959 "Route repair: [eco_release_routed_ndrs] routed nets released from their non-default rules"
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/route_repair_drc.rpt
 eco_detailed_route [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \

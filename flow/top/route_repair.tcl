@@ -272,6 +272,7 @@ set reroute [eco_changed_nets $connections $touched]
 eco_destroy_wires $reroute
 utl::info FLW 967 "Route repair: [llength $reroute] nets to route again, around [llength $touched] touched cells"
 utl::info FLW 966 "Route repair: [eco_remove_fill] fill and decap cells removed until the level is routed"
+utl::info FLW 959 "Route repair: [eco_release_routed_ndrs] routed nets released from their non-default rules"
 global_route -end_incremental
 # The router stops after its iteration ROUTE_REPAIR_DRT_END_ITER, counted from
 # 0. On the rebuilt top it sweeps the whole die and, left to run, held one M6
