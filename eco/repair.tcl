@@ -121,6 +121,11 @@ if {![design_is_routed]} {
 }
 
 # Fill
+# The placer reads the database again before it fills: its rows still held
+# the fill that it had seen when it placed the changed cells, and the
+# partition's first route repair filled only 173 sites, so that sign-off found
+# 12,533 n-wells that reached no tap.
+check_placement -verbose
 filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
