@@ -19,7 +19,7 @@ proc eco_load {} {
   eco_read_parasitics
   set_dont_use $::env(DONT_USE_CELLS)
 
-  macro_hold_margin [need_env ECO_MACRO_HOLD_MARGIN]
+  macro_hold_margin [need_env ECO_MACRO_HOLD_MARGIN] $::env(ECO_SDC)
 }
 
 # Placement estimates come first, so that repair estimates the nets that it
@@ -35,9 +35,25 @@ proc eco_read_parasitics {} {
   }
 }
 
+# The setup or hold uncertainty of core_clk in a constraints file
+proc clock_uncertainty {constraints_file kind} {
+  set file [open $constraints_file]
+  set constraints [read $file]
+  close $file
+  if {![regexp "set_clock_uncertainty -$kind (\[0-9.\]+) \\\[get_clocks core_clk\\\]" $constraints -> value]} {
+    error "no $kind uncertainty of core_clk in $constraints_file"
+  }
+  return $value
+}
+
 # The SRAMs' hold time rests on a typical view alone, so their clock pins
 # keep the flow's extra hold margin. Partitions on the top's tree do not.
-proc macro_hold_margin {margin} {
+# An uncertainty set on a pin replaces the clock's for both checks, so the
+# pins also get the clock's setup uncertainty again: with the hold margin
+# alone, the setup check into an SRAM input read 25 ps kinder than sign-off
+# (+22.4 ps where sign-off found -2.6 ps on the fourth start's partition).
+proc macro_hold_margin {margin constraints_file} {
+  set setup [clock_uncertainty $constraints_file setup]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] in [env_var_or_empty CTS_TREE_BLOCKS]} {
@@ -46,7 +62,9 @@ proc macro_hold_margin {margin} {
     foreach iterm [$inst getITerms] {
       set lib_pins [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
       if {[llength $lib_pins] && [get_property [lindex $lib_pins 0] is_clock] && [$iterm getNet] ne "NULL"} {
-        set_clock_uncertainty -hold $margin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set_clock_uncertainty -setup $setup $pin
+        set_clock_uncertainty -hold $margin $pin
       }
     }
   }
@@ -615,8 +633,11 @@ proc boundary_clock_pins {} {
   return [lmap iterm [block_clock_pins] {get_pins [iterm_name $iterm]}]
 }
 
-proc set_boundary_margins {setup_uncertainty sample_hold_margin ready_hold_margin} {
+# The pins keep the clock's hold uncertainty, which a setup uncertainty set
+# on a pin would otherwise replace with none.
+proc set_boundary_margins {setup_uncertainty sample_hold_margin ready_hold_margin constraints_file} {
   set_clock_uncertainty -setup $setup_uncertainty [boundary_clock_pins]
+  set_clock_uncertainty -hold [clock_uncertainty $constraints_file hold] [boundary_clock_pins]
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$sample_hold_margin}] \
     [concat [get_ports {s_axis_sa*_tdata* s_axis_sa*_tvalid s_axis_sa*_tuser}] [core_scan_inputs]]
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$ready_hold_margin}] \
@@ -627,13 +648,8 @@ proc set_boundary_margins {setup_uncertainty sample_hold_margin ready_hold_margi
 # unset_clock_uncertainty stops on an error of its own here, so the pins get
 # the clock's figure from the constraints.
 proc clear_boundary_margins {constraints_file} {
-  set file [open $constraints_file]
-  set constraints [read $file]
-  close $file
-  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks core_clk\]} $constraints -> clock_uncertainty]} {
-    error "no setup uncertainty of core_clk in $constraints_file"
-  }
-  set_clock_uncertainty -setup $clock_uncertainty [boundary_clock_pins]
+  set_clock_uncertainty -setup [clock_uncertainty $constraints_file setup] [boundary_clock_pins]
+  set_clock_uncertainty -hold [clock_uncertainty $constraints_file hold] [boundary_clock_pins]
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 [boundary_inputs]
 }
 

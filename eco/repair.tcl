@@ -60,7 +60,7 @@ if {[info exists eco_port_repeater]} {
   }
 }
 if {[info exists eco_boundary_margins]} {
-  set_boundary_margins {*}$eco_boundary_margins
+  set_boundary_margins {*}$eco_boundary_margins $::env(ECO_SDC)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -30,7 +30,7 @@ foreach corner $::env(CORNERS) {
 }
 
 # The SRAMs keep the tree stage's hold margin at their clock pins.
-macro_hold_margin $::env(MACRO_HOLD_MARGIN)
+macro_hold_margin $::env(MACRO_HOLD_MARGIN) $::env(CONSTRAINTS_SDC)
 
 eco_print_figures before [eco_measure] "Route repair"
 set before [eco_snapshot]

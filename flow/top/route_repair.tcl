@@ -34,7 +34,7 @@ proc read_constraints_again {} {
 read_constraints_again
 
 # The SRAMs keep the tree stage's hold margin at their clock pins.
-macro_hold_margin $::env(MACRO_HOLD_MARGIN)
+macro_hold_margin $::env(MACRO_HOLD_MARGIN) $::env(CONSTRAINTS_SDC)
 
 # Clock pins of registers, gates and macros over a slew at the slow corner,
 # by net
@@ -236,7 +236,7 @@ dict for {net_name pins} [clock_slew_over $::env(ROUTE_REPAIR_CLOCK_SLEW)] {
 # common steps.
 read_constraints_again
 set_boundary_margins $::env(ROUTE_REPAIR_PARTITION_SETUP_UNCERTAINTY) $::env(ROUTE_REPAIR_STREAM_HOLD_MARGIN) \
-  $::env(ROUTE_REPAIR_READY_HOLD_MARGIN)
+  $::env(ROUTE_REPAIR_READY_HOLD_MARGIN) $::env(CONSTRAINTS_SDC)
 report_figures "with the repair's margins"
 
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
