@@ -433,13 +433,14 @@ north 0.65 to 0.95     69.36 to 101.37 ``spec_data``, ``spec_valid``
 The partition routes signals on M2 to M6 and its clock tree on M4 to M6. Its supply pins are
 the M6 straps of its power grid.
 
-Timing repair at global routing judges wires by their estimates, and the routed partition
-can read a few picoseconds less at SS on paths that it closed there, such as the inputs of
-the transforms' delay lines, which also carry hold buffers for the SRAMs' hold check at FF.
-The routed partition is therefore repaired once more on its own extraction before its final
-report (``flow/subarray/route_repair.tcl``, in place of the flow's fill step), as the top is
-(Top): hold to a 10 ps margin, then setup to a 10 ps margin without taking buffers out, since
-a hold buffer that setup repair took out would undo the hold repair. The changed cells are
+The flow's stages from the clock tree to detailed routing read setup into an SRAM input
+without the clock's uncertainty (Clock trees), and the inputs of the transforms' delay lines
+also carry hold buffers for the SRAMs' hold check at FF. The routed partition is therefore
+repaired once more on its own extraction, with the clock's uncertainty at the SRAM clock
+pins, before its final report (``flow/subarray/route_repair.tcl``, in place of the flow's
+fill step), as the top is (Top): hold to a 10 ps margin, then setup to a 10 ps margin
+without taking buffers out, since a hold buffer that setup repair took out would undo the
+hold repair. The changed cells are
 placed within 10 um and their nets routed again; what detailed routing leaves after its 10th
 iteration gets the top's two rounds of cell moves and rerouting.
 
@@ -685,7 +686,11 @@ branch above the nearest register leaf, so that it is clocked at the level of it
 Hung directly on a register leaf, the SRAM's clock pins would slow that leaf's far flops. The
 SDC is then read again, so that the port budgets count from the registers' mean arrival. The
 SRAM clock pins get 15 ps of hold uncertainty in the flow, because their hold checks are
-scaled from a typical view (SRAM timing).
+scaled from a typical view (SRAM timing). An uncertainty set on a pin replaces the clock's
+for both checks, and the clock tree stage sets the hold figure alone, so from there to
+detailed routing the flow reads setup into an SRAM input without the clock's 25 ps. The
+route repairs and the ECOs set both figures at those pins, and the partition's route repair
+is what closes such paths (Floorplan, Partition).
 
 Top
 ~~~

@@ -435,6 +435,88 @@ proc eco_release_routed_ndrs {} {
   return $released
 }
 
+# The route repairs' load, shared by both levels: the routed database, its
+# constraints, and the routed level's extraction (route_extract.tcl) over
+# placement estimates, which stand for the nets that the repair changes until
+# they are routed.
+proc route_repair_load {} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db [need_file $::env(RESULTS_DIR)/5_route.odb]
+  set ::clock_tree_built 1
+  read_sdc [need_file [need_env CONSTRAINTS_SDC]]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [need_file $::env(RESULTS_DIR)/5_route.spef]
+  }
+}
+
+# The route repairs' last steps, shared by both levels: the changed nets are
+# routed again, what detailed routing leaves gets the clearing rounds, the
+# level is filled again, written, and extracted once more. Returns the
+# touched cells.
+proc route_repair_route_and_fill {connections before} {
+  # New cells join the supply nets before routing, so that the router sees
+  # their rail pins on VDD and VSS.
+  global_connect
+  set touched [eco_touched $before]
+  # Repair itself removes the wires of the nets that it changes; the others
+  # among them lose theirs here.
+  set reroute [eco_changed_nets $connections $touched]
+  eco_destroy_wires $reroute
+  utl::info FLW 967 "Route repair: [llength $reroute] nets to route again, around [llength $touched] touched cells"
+  utl::info FLW 966 "Route repair: [eco_remove_fill] fill and decap cells removed until the level is routed"
+  utl::info FLW 959 "Route repair: [eco_release_routed_ndrs] routed nets released from their non-default rules"
+  global_route -end_incremental
+  # The router stops after its iteration ROUTE_REPAIR_DRT_END_ITER, counted
+  # from 0. On the rebuilt top it sweeps the whole die and, left to run, held
+  # one M6 short from its 11th to its 38th iteration. What it leaves is
+  # written to the report (after every iteration, so that it can be read while
+  # the router runs), named in the log, and left to the sign-off DRC item,
+  # which then fails.
+  set drc_report $::env(REPORTS_DIR)/route_repair_drc.rpt
+  eco_detailed_route [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter $::env(ROUTE_REPAIR_DRT_END_ITER)]
+  set left [route_violations $drc_report]
+  if {$left < 0} {
+    error "Route repair: the router wrote no report $drc_report"
+  }
+  if {$left > 0} {
+    set left [eco_clear_violations $drc_report [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+      -droute_end_iter $::env(ROUTE_REPAIR_CLEAR_END_ITER)] $::env(ROUTE_REPAIR_CLEAR_ROUNDS) $::env(ROUTE_REPAIR_CLEAR_REACH)]
+  }
+  if {$left > 0} {
+    utl::warn FLW 971 "Route repair: detailed routing left $left violations after its iteration $::env(ROUTE_REPAIR_DRT_END_ITER) (see $drc_report)"
+  }
+  if {![design_is_routed]} {
+    error "the route repair leaves unrouted nets"
+  }
+
+  # Fill
+  # The placer reads the database again before it fills: its rows still held
+  # the fill that it had seen when it placed the changed cells, and the
+  # partition's first route repair filled only 173 sites, so that sign-off
+  # found 12,533 n-wells that reached no tap.
+  check_placement -verbose
+  filler_placement -prefix ROUTE_REPAIR_FILL_ $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # The database is written before extraction, which drops the router's
+  # patches.
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
+  }
+  return $touched
+}
+
 # Legalize the changed cells alone: every other cell is locked meanwhile and
 # gets its own status back after. The check of the whole placement is left out
 # while new cells still stand where repair put them.

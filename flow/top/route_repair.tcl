@@ -3,23 +3,7 @@
 source [file join [file dirname [info script]] .. .. eco common.tcl]
 source [file join [file dirname [info script]] .. clock_latency.tcl]
 
-# Load
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db [need_file $::env(RESULTS_DIR)/5_route.odb]
-set ::clock_tree_built 1
-read_sdc [need_file [need_env CONSTRAINTS_SDC]]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Parasitics
-# Placement estimates stand for the nets that the repair changes until they
-# are routed; the routed top's extraction (route_extract.tcl) replaces them on
-# every routed net.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [need_file $::env(RESULTS_DIR)/5_route.spef]
-}
+route_repair_load
 
 # Port budgets count from the register whose clock arrives nearest the clock's
 # mean, which the constraints choose when they are read. They are read again
@@ -261,62 +245,10 @@ utl::info FLW 965 "Route repair: [llength $changed] cells added or changed, [eco
 # buffers with no row within reach, which are now taken out again.
 set changed [eco_place_changed $changed $room $::env(ROUTE_REPAIR_MAX_DISPLACEMENT) $before "Route repair"]
 
-# Route
-# New cells join the supply nets before routing, so that the router sees
-# their rail pins on VDD and VSS.
-global_connect
-set touched [eco_touched $before]
-# Repair itself removes the wires of the nets that it changes; the others
-# among them lose theirs here.
-set reroute [eco_changed_nets $connections $touched]
-eco_destroy_wires $reroute
-utl::info FLW 967 "Route repair: [llength $reroute] nets to route again, around [llength $touched] touched cells"
-utl::info FLW 966 "Route repair: [eco_remove_fill] fill and decap cells removed until the level is routed"
-utl::info FLW 959 "Route repair: [eco_release_routed_ndrs] routed nets released from their non-default rules"
-global_route -end_incremental
-# The router stops after its iteration ROUTE_REPAIR_DRT_END_ITER, counted from
-# 0. On the rebuilt top it sweeps the whole die and, left to run, held one M6
-# short from its 11th to its 38th iteration. What it leaves is written to the report (after every
-# iteration, so that it can be read while the router runs), named in the log,
-# and left to the sign-off DRC item, which then fails.
-set drc_report $::env(REPORTS_DIR)/route_repair_drc.rpt
-eco_detailed_route [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-  -droute_end_iter $::env(ROUTE_REPAIR_DRT_END_ITER)]
-set left [route_violations $drc_report]
-if {$left < 0} {
-  utl::warn FLW 972 "Route repair: the router wrote no report $drc_report"
-}
-if {$left > 0} {
-  set left [eco_clear_violations $drc_report [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-    -droute_end_iter $::env(ROUTE_REPAIR_CLEAR_END_ITER)] $::env(ROUTE_REPAIR_CLEAR_ROUNDS) $::env(ROUTE_REPAIR_CLEAR_REACH)]
-}
-if {$left > 0} {
-  utl::warn FLW 971 "Route repair: detailed routing left $left violations after its iteration $::env(ROUTE_REPAIR_DRT_END_ITER) (see $drc_report)"
-}
-if {![design_is_routed]} {
-  error "the route repair leaves unrouted nets"
-}
-
-# Fill
-# The placer reads the database again before it fills: its rows still held
-# the fill that it had seen when it placed the changed cells, and the
-# partition's first route repair filled only 173 sites, so that sign-off found
-# 12,533 n-wells that reached no tap.
-check_placement -verbose
-filler_placement -prefix ROUTE_REPAIR_FILL_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The database is written before extraction, which drops the router's patches.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Route, fill and extract
+set touched [route_repair_route_and_fill $connections $before]
 
 # Figures on the extracted layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
-}
 read_constraints_again
 report_figures after
 utl::info FLW 968 [format "Route repair: %d cells added or changed, %d clock buffers added, %d clock drivers sized up, %d port register units moved" \
