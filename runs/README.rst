@@ -44,6 +44,12 @@ partition, FF hold check      global route  +0.33    0        +15.0    0        
   and slew rounds
 make-signoff, third start     global route  +0.26    not read not read 0         not not read
   (top)
+make-signoff, fourth start    GDS           -2.6     -0.003   +8.8     0         0   7,251 um2
+  (partition)
+make-signoff, fourth start,   GDS           +10.3    0        +12.4    0         0   7,252 um2
+  route repair (partition)
+make-signoff, fourth start    global route  +0.11    not read not read 0         not not read
+  (top, views 0.03 ps apart)
 eco-top, seventh trial        route         not read not read not read not read  25  528 touched
 make signoff (partition)      GDS           +7.9     0        +2.6 FF  0         0   7,229 um2
 make signoff 2 (partition)    GDS           +8.3     0        +3.0 FF  0         0   7,229 um2
@@ -63,7 +69,10 @@ and strips row is the flow's global route report of the top built at 1 thread wi
 two changes (runs/make-signoff.rst). The third start's partition row is its signoff run's, with hold the worst over the
 corners, and its area the cell area; the rerun with the FF hold check and the top of the
 third start give their global route reports, the rerun's hold at the flow's 15 ps margin
-(runs/make-signoff.rst). The ECO rows give
+(runs/make-signoff.rst). The fourth start's partition rows are its signoff runs', before
+and after the partition's route repair, with hold the worst over the corners and the cell
+area; its top row is the global route report of the top built on the first route repair's
+views, which differ from the final ones by 0.03 ps on one input (runs/make-signoff.rst). The ECO rows give
 the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
 are also signoff's.
 

@@ -489,3 +489,167 @@ routing stopped after its iteration 4.
 
 Not run: the top's detailed routing to its end, its route repair, views and sign-off, our
 own checks on either level, the scan shift on the new layouts and both ECOs.
+
+Fourth start, after the tie and slew repairs
+--------------------------------------------
+
+``make signoff NUM_CORES=11 SIGNOFF_CORES=11`` started in a fresh clone of ``fad5f30`` with
+an empty build folder. Synthesis (with the flattened quarter-wave tables of ``0263fea``),
+floorplan and pin placement of the partition ran there. Its detailed routing was stopped
+once a probe on its global route database had found 52 pins over the slew limit, all loads
+of three ``TIELOx1`` cells in ``u_xform``, ``u_twiddle0`` and ``u_twiddle1``, which drove 44
+to 46 Booth digit inputs of ``sa_xform_cmul`` each: the placement stage's buffer removal
+(RSZ-0026, 3,479 buffers) had merged the tie nets that sat behind buffers. Since ``b9891cb``
+every tie cell load gets a tie cell of its own again after global placement
+(``flow/global_place_post.tcl``). The results from global placement on were removed and
+make ran on from there in a clone of ``174cb73``; global placement inserted 180 ``TIEHIx1``
+and 270 ``TIELOx1``, none shared.
+
+=================== ========== ============
+stage               time       peak memory
+=================== ========== ============
+global placement    12 min     1.2 GB
+resize              4 min      1.2 GB
+detailed placement  8 min      1.3 GB
+clock tree          7 min      1.5 GB
+global route        16 min     2.2 GB
+detailed route      40 min     19.2 GB
+final report        4 min      2.3 GB
+=================== ========== ============
+
+Global routing found 30 slew violations after legalization and left none after one round,
+and read setup +0.03 ps and hold +15 ps at its margin. Detailed routing went from 12,472
+violations to 0 in 8 iterations, and the final report read setup +3.18 ps. The partition's
+sign-off ran by hand in a clone of ``7496bdc`` with the Makefile's command on 4 threads
+(``make signoff-subarray SIGNOFF_CORES=4``, 41 minutes)::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row dbf_subarray:electrical: remove the row
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.002568 ns (at least 0), u_xform/u_pair0/first_re[0]$_DFF_P_/QN to
+            u_xform/u_pair0/u_second_delay/u_macro/wdata_in[22]; 2 of 9674 endpoints miss, by 0.002989 ns in all
+    FAIL  record       15 of 16 items passed
+    SIGNOFF FAIL dbf_subarray (not signed off): 25 passed; failed: electrical, record; open: slack
+
+No pin is over the slew limit any more. The setup path is the third start's: four hold
+buffers (``hold18084``, ``hold18085``, ``hold18016``, ``hold18017``) on the way into the stage
+2 delay line, which global routing's repair had closed on its estimates. A timing session on
+sign-off's own FF extraction read that endpoint's hold at +35.2 ps, so the hold buffers have
+room to be sized. Every other check passed.
+
+The top started at the same time, in the same clone, and stopped at pin placement::
+
+    [WARNING PPL-0092] Pin scan_out[5] is not placed in its constraint edge.
+    ...
+    [ERROR PPL-0107] Invalid pin placement.
+
+The control port and the resets, constrained to the whole west edge, had taken slots within
+the scan pins' 8 um span. Since ``7496bdc`` they keep to the edge below it. The top was then
+built up to global routing on this partition's views (setup +0.30 ps, hold +15.0 ps at the
+flow's margin, 8 pins over the slew limit after the last timing repair) and stopped there,
+since the partition was to change.
+
+Route repair of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since ``9758ecc`` the routed partition is repaired once more on its own extraction, in place
+of the flow's fill step, as the top is (specification, Partition). It ran in a build folder of
+its own, on a copy of this partition's results, on 11 threads. The repair itself read, on the
+flow's extraction with both corners loaded::
+
+    Route repair before: setup slack 3.2 ps at slow; hold worst 30.8 ps slow, 6.0 ps fast
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    [INFO RSZ-0051] Resized 5 instances: 2 up, 0 up match, 0 down, 3 VT
+    Route repair after repair: setup slack 10.3 ps at slow; hold worst 10.0 ps fast
+
+Its first run reported "0 nets to route again": this OpenROAD's repair removes the wires of
+the nets that it changes itself, so the count now takes in those nets (39). Its detailed
+routing then read 172 violations after iteration 0, 140 after iteration 1, and 295 at 80% of
+iteration 2, where it was stopped. All were M1 and M2 spacing, and 87 of the 140 named a
+clock root (``clknet_0_*``) or a gated clock net, most of the rest VDD or VSS beside one.
+The database gives 47 nets a non-default rule from clock tree synthesis (``CTS_NDR_*``);
+a session that loads their finished wires judges them against it afresh. A trial of
+``eco_clear_violations`` on the third start's partition, in a session of its own, had read
+191 such violations after iteration 0 and 181 after iterations 1 and 2; it also moved the
+five cells of its three made-up violations by one site each, routed their 10 nets again,
+left the design routed, passed ``check_placement`` and refused a report with a violation
+that has no box. Removing the fill before routing (``4112659``) did not change the count (172
+against 191), so the fill was not the cause; the step stays, as the flow also fills after
+its routing. Since ``8ea51be`` the nets that keep their wires lose their non-default rule
+before routing. The repair then read 32 violations after iteration 0 (shorts and end-of-line
+spacing on M2 and M3 at the rerouted nets) and 0 after iteration 1, 35 minutes in all.
+
+Its sign-off (4 threads, in a clone of ``8ea51be``) failed LVS at once::
+
+    FAIL  lvs          6 of 7 items passed
+            fail wells: 12533 n-wells reach no tap (fill every row): 48.843,44.55 um, ...
+
+The repair had placed 173 fill cells. The placer still held, in its rows, the fill that it
+had seen when it placed the changed cells, so it filled only the sites cleared around them.
+Since ``e6e323f`` the placer reads the database again before filling. The repair ran again
+from the same extraction on 11 threads: the same 18 cells changed, the router read the same
+32 violations after iteration 0 and 0 after iteration 1, and 69,290 fill cells went back in
+(69,117 had been removed). The partition's views written from it were byte for byte those
+of the first run, which the top had started on at 17:53 in a clone of ``8ea51be``.
+
+Its sign-off (4 threads) passed LVS and every check that the first one had passed, and
+failed as the fourth start's partition had: electrical on the pending row alone, and setup
+-2.6 ps at SS on the same two endpoints, although the repair had read +10.3 ps at its end.
+A timing session with sign-off's libraries, the flow's own extraction and the constraints at
+SS read that path at -2.597 ps, as sign-off does, so neither the extraction nor the corners
+made the difference. With ``set_clock_uncertainty -hold 15`` on the SRAM's clock pin, as the
+flow sets it, the same session read +22.4 ps: an uncertainty set on a pin replaces the
+clock's for both checks, so the flow read setup into every SRAM input without the clock's
+25 ps, from the clock tree stage (``flow/cts_post.tcl``) through global routing to the route
+repair. Since ``041c158`` the route repairs and the ECOs set both figures at the SRAM clock
+pins, and the top's repairs give the partition clock pins that get a setup margin the
+clock's hold uncertainty again. The clock tree stage still sets the hold figure alone; its
+change would have meant laying both levels out again from the clock tree.
+
+The route repair ran a third time, on 4 threads from the same extraction, and now read::
+
+    Route repair before: setup slack -2.6 ps at slow
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    [INFO RSZ-0094] Found 6 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 38 instances: 3 up, 0 up match, 0 down, 35 VT
+    Route repair after: setup slack 10.3 ps at slow; hold worst 10.0 ps fast
+
+50 cells changed and 123 nets were routed again; detailed routing read 91 violations after
+iteration 0 and 0 after iteration 1, and 69,290 fill cells went back in (about 55 minutes).
+Its views differ from the first run's in the cell area (9,146.33 against 9,146.39 um2) and
+by 0.03 ps in the setup and hold of one sample input, so the top, then in detailed routing
+(global route: 0 overflow, setup +0.11 ps, hold +15.0 ps at the flow's margin, 5 pins over
+the slew limit after the last timing repair; 242 ``TIEHIx1`` and 570 ``TIELOx1`` from its tie
+step), was stopped and started again from synthesis on the new views at 19:47 in a clone of
+``f7da93d``. The shared route repair steps of ``f7da93d`` are the third run's, moved into
+procedures.
+
+Its sign-off ran by hand in a clone of ``f7da93d`` on 4 threads (``make signoff-subarray
+SIGNOFF_CORES=4``, 40 minutes, beside the top's placement)::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row dbf_subarray:electrical: remove the row
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row dbf_subarray:slack: remove the row
+    FAIL  record       15 of 16 items passed
+            fail pending/*: nothing fails under the pending row dbf_subarray:record: remove the row
+    figures: bench_block_cycles=256 synth_cells=48901 die_area_um2=16940 core_area_um2=16372
+      cell_area_um2=7252.1 wire_length_um=2.3461e+05 power_mw=59.628 period_ns=0.8928
+      setup_slack_ns=0.01027 hold_slack_ns=0.012378 timed_endpoints=19508 ...
+    SIGNOFF FAIL dbf_subarray (not signed off): 25 passed; failed: slack, electrical, record
+
+Every other check passed, LVS, DRC, equivalence, gate-level simulation and the bench among
+them. The three pending rows were removed (``2fb967d``, ``c896d65``) and the partition's
+sign-off ran again in the same clone at ``c896d65`` on 8 threads (``make signoff-subarray
+SIGNOFF_CORES=8``, 22 minutes)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS dbf_subarray: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top was in global routing, on those views, at the time of writing.
+
+Not run in this start: the top's detailed routing, route repair, views and sign-off, our own
+checks on either level, the scan shift on the new layouts and both ECO revisions. The ECO
+partition was started twice and stopped each time because its base changed.

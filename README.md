@@ -13,30 +13,36 @@ top level, `dbf_top`, with four instances of one hardened partition, `dbf_subarr
 second frame start one cycle after the first after a reset, a two-tap initial weight set for
 INIT_GAIN 0x8000, an AXI4-Lite write or read taken at a control reset that the master had
 withdrawn, and a step that a load had dropped coming back after a loss of lock). Each has a
-test in the unit benches that fails on the RTL before the repair. The constraints now scale
-the fake SRAMs' typical view to SS and FF by the kit's own flip-flop ratios (specification,
-SRAM timing), so every figure on an SRAM path is an estimate. Both levels are being laid out
-again for these changes in `make signoff`'s third start (runs/make-signoff.rst).
+test in the unit benches that fails on the RTL before the repair. The constraints scale the
+fake SRAMs' typical view to SS and FF by the kit's own flip-flop ratios (specification, SRAM
+timing), so every figure on an SRAM path is an estimate. Both levels are being laid out again
+for these changes in `make signoff`'s fourth start (runs/make-signoff.rst).
 
-In that run the partition routed to 0 violations and its signoff run passes 25 checks, sdc
-among them, but says SIGNOFF FAIL on three: setup misses by 7.9 ps at SS into an SRAM input,
-22 pins of one net read 124.7 ps against the 120 ps slew limit, and the record's wire length
-is 2.6% over the last recorded partition. The setup miss came from hold buffers that the
-flow put into SRAM inputs for the SS hold check at FF, which the flow no longer does; a
-partition rerun with that change read +0.33 ps at global routing and was still routing at
-the time of writing. The slew pins are the loads of a constant net (an inverter on a tie
-cell that synthesis left in the twiddle table), which repair passes over. Synthesis now
-flattens those tables so that the constant folds; no layout has been made with that yet. The top of the third start, with the scan pins, closed strips and new corner keep-outs, reached global routing with no overflow and +0.26 ps, and its detailed routing was down to 4 to 6 violations from its 7th iteration, none at the corner where every earlier top gathered them; it had not finished. Neither level's ECO revision has run on
-the new layouts.
+In that run the partition was laid out with a tie cell for every tie load and repaired once
+more after routing on its own extraction (`flow/subarray/route_repair.tcl`). Its sign-off
+run failed only on the three pending rows under which nothing failed any more (slew, setup
+and record): setup +10.3 ps at SS and hold +12.4 ps (estimates, SRAM corner-scaled), no pin
+over the slew limit, and every figure within 2% of the record. With those rows removed, its sign-off says SIGNOFF
+PASS, 28 checks passed. The route repair found that the flow read setup into every
+SRAM input without the clock's 25 ps of uncertainty, because the hold margin that the flow
+sets on the SRAM clock pins replaces the clock's uncertainty for both checks. The route
+repairs and ECOs now set both figures; the clock tree stage still sets the hold figure alone
+(noted in the specification, Clock trees), which the partition's route repair makes good.
 
-The picture above is the routed top of the second start. The figures of the second start, on the RTL before the repairs and with the SRAMs derated
-10% at every corner, stand in the table below where no new figure exists yet, and are
-marked so. In that run the partition and its ECO said SIGNOFF PASS, and the top failed on
-setup to `scan_out[8]` (-49.2 ps), two router violations at `u_sa1`'s north-east corner, and
-levels and record; its ECO wrote no database. `make views-top` writes the top's own
-abstract, Liberty and constraints for the chip (doc/integration.rst). Open items are listed
-in `signoff/pending`. No ECO script or patch was made for the repairs, since both levels are
-laid out anew.
+The top was started again from synthesis on the final partition views and was in
+global routing at the time of writing. Its previous build on the same partition with views that
+differ by 0.03 ps on one input reached global routing with no overflow and setup +0.11 ps.
+The top's route repair, views and sign-off, our own checks, the scan shift on the new
+layouts and both ECO revisions have not run in this start.
+
+The picture above is the routed top of the second start. The figures of the second start,
+on the RTL before the repairs and with the SRAMs derated 10% at every corner, stand in the
+table below where no new figure exists yet, and are marked so. In that run the partition
+and its ECO said SIGNOFF PASS, and the top failed on setup to `scan_out[8]` (-49.2 ps), two
+router violations at `u_sa1`'s north-east corner, and levels and record; its ECO wrote no
+database. `make views-top` writes the top's own abstract, Liberty and constraints for the
+chip (doc/integration.rst). Open items are listed in `signoff/pending`. No ECO script or
+patch was made for the repairs, since both levels are laid out anew.
 
 **RTL freeze.** The RTL (`rtl/`, `macros/`) was frozen at `afab2ff` and changed since only
 for the four defects above (`4fda69a`, `8edb8e7`). Later RTL changes need a reason from a
@@ -53,15 +59,15 @@ report, a review or a failing test, stated in the commit.
 | coverage of the partition's RTL (lines, branches) | 90% | 98.9%, 97.8% on the repaired RTL | `make ci` |
 | weights of a window in use by | F(n+7) | F(n+6) | specification schedule; `python3 model/schedule.py` |
 | loop convergence at MU_SHIFT 8 | converges | CMA cost 14 dB down by block 480 | `python3 model/convergence.py` |
-| partition cells | about 22,000 (66,000 at most synthesized) | 49,183 synthesized | runs/make-signoff.rst, third start |
+| partition cells | about 22,000 (66,000 at most synthesized) | 48,901 synthesized | runs/make-signoff.rst, fourth start |
 | top cells (own logic) | about 18,000 (54,000 at most) | 42,729 synthesized | runs/top-outline.rst |
-| routed partition, setup at SS, hold at FF | 0 ps or better | third start, SRAM corner-scaled (estimate): setup -7.9 ps (2 SRAM inputs), hold +4.8 ps, 22 pins at up to 124.7 ps slew; SIGNOFF FAIL. Second start, SRAMs derated 10%: +8.3 ps, +3.0 ps; SIGNOFF PASS | runs/make-signoff.rst |
-| ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | not run on the new layout; before the repairs, SRAMs derated 10%: setup +3.8 ps, hold +4.6 ps, 0 pins over 80 ps, 0.28% touched; SIGNOFF PASS | runs/eco-subarray.rst |
+| routed partition, setup at SS, hold at FF | 0 ps or better | fourth start with its route repair, SRAM corner-scaled (estimate): setup +10.3 ps, hold +12.4 ps, cell area 7,252 um2; sign-off failed only on three pending rows under which nothing failed, since removed SIGNOFF PASS on the run after. Before the route repair: setup -2.6 ps (2 SRAM inputs), hold +8.8 ps | runs/make-signoff.rst |
+| ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | not run on the fourth start's partition; before the repairs, SRAMs derated 10%: setup +3.8 ps, hold +4.6 ps, 0 pins over 80 ps, 0.28% touched; SIGNOFF PASS | runs/eco-subarray.rst |
 | ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | sixth trial: setup +2.1 ps, hold +4.2 ps, 7 pins over 80 ps (5 of them on side-channel nets), 0.93% touched, 1 router violation; in make signoff's second run: setup -17.6 ps, 30 pins over 80 ps, 1.02% touched, no database written; not signed off | runs/eco-top.rst, runs/make-signoff.rst |
 | routed top, setup at SS, hold at FF | 0 ps or better | before the repairs, SRAMs derated 10%: setup +9.4 ps, hold +4.5 ps; flat timing setup +8.6 ps, hold -8.6 ps at FF in shift since the ready input lost the beam load | runs/top-route-repair.rst, runs/eco-top.rst |
-| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
+| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | fourth start: rebuilt on the final partition views, not yet routed; its build on views 0.03 ps apart read +0.11 ps and 0 overflow at global routing. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
-| max transition | 120 ps | partition, third start: 22 pins over, worst 124.7 ps (second start: 0 pins over, worst 118.0 ps); top: 0 pins over before the repairs | runs/partition-outline.rst, runs/top-route-repair.rst |
+| max transition | 120 ps | partition, fourth start: 0 pins over; top: 0 pins over before the repairs | runs/make-signoff.rst, runs/top-route-repair.rst |
 | clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top: passes, worst 71.7 ps | `make check-clock-slew` |
 | clock-pin slew at TT (signoff) | 60 ps | partition 21.7 ps; top passes | runs/partition-outline.rst, runs/top-route-repair.rst |
 | static IR drop | 0.5% in the partition, 1.5% at the top, 2% summed | partition 0.25% VDD, 0.31% VSS; top 0.80%, 0.80%; summed 1.05%, 1.11% | runs/partition-outline.rst, runs/top-route-repair.rst, `make check-ir` |
@@ -72,8 +78,8 @@ report, a review or a failing test, stated in the commit.
 | scan shift through every chain at 100 MHz | every bit | 11 of 11 top chains, 8 of them through the partitions, on the repaired top and on the top of make signoff's second run | `make scan-top`, runs/top-route-repair.rst, runs/make-signoff.rst |
 | early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci` |
 
-Rows that give no third-start figure come from runs before the RTL repairs, with the SRAMs
-derated 10% at every corner; they describe layouts that the current RTL and constraints no
+Rows that give no third- or fourth-start figure come from runs before the RTL repairs, with
+the SRAMs derated 10% at every corner; they describe layouts that the current RTL and constraints no
 longer build. Every timing figure on an SRAM path rests on a scaled typical view and is an
 estimate.
 
