@@ -224,16 +224,18 @@ set_boundary_margins $::env(ROUTE_REPAIR_PARTITION_SETUP_UNCERTAINTY) $::env(ROU
 report_figures "with the repair's margins"
 
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
-# Buffering on the routed top can stop with GRT-0703 (no routing segment at a
-# pin), as it did on the tree-split top's scan_in[7] wire to u_sa3. Repair
-# then goes on without buffering.
+# Setup repair on the routed top can stop with GRT-0703 (no routing segment at
+# a pin) when incremental global routing takes in a changed net. Repair then
+# goes on without buffer removal, and last without buffering as well.
 set setup_arguments [list -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)]
-if {[catch {repair_timing -setup {*}$setup_arguments} message]} {
-  if {![string match *GRT-0703* $message]} {
+foreach skipped {{} {-skip_buffer_removal} {-skip_buffer_removal -skip_buffering}} {
+  if {![catch {repair_timing -setup {*}$setup_arguments {*}$skipped} message]} {
+    break
+  }
+  if {![string match *GRT-0703* $message] || $skipped eq {-skip_buffer_removal -skip_buffering}} {
     error $message
   }
-  utl::warn FLW 970 "Route repair: setup repair stopped with GRT-0703, again without buffering"
-  repair_timing -setup {*}$setup_arguments -skip_buffering
+  utl::warn FLW 970 "Route repair: setup repair stopped with GRT-0703[expr {$skipped eq {} ? {} : " with $skipped"}], again with fewer moves"
 }
 clear_boundary_margins $::env(CONSTRAINTS_SDC)
 
