@@ -35,6 +35,33 @@ proc clock_slew_over {limit} {
   return $over
 }
 
+# Cells whose signal pins are all unconnected, removed; returns their names
+proc remove_disconnected_cells {} {
+  set removed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]]} {
+      continue
+    }
+    set signal_pins 0
+    set connected 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr signal_pins
+      if {[$iterm getNet] ne "NULL"} {
+        incr connected
+      }
+    }
+    if {$signal_pins > 0 && $connected == 0} {
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $removed
+}
+
 proc report_figures {when} {
   eco_print_figures $when [eco_measure] "Route repair"
   report_clock_figures "Route repair, $when"
@@ -236,6 +263,12 @@ foreach skipped {{} {-skip_buffer_removal} {-skip_buffer_removal -skip_buffering
     error $message
   }
   utl::warn FLW 970 "Route repair: setup repair stopped with GRT-0703[expr {$skipped eq {} ? {} : " with $skipped"}], again with fewer moves"
+  # A buffer removal that the error stopped can leave its buffer in place
+  # with no pin connected; sign-off found one such buffer undriven.
+  set removed [remove_disconnected_cells]
+  if {[llength $removed]} {
+    utl::warn FLW 978 "Route repair: [llength $removed] cells left without connections removed: $removed"
+  }
 }
 clear_boundary_margins $::env(CONSTRAINTS_SDC)
 
