@@ -50,6 +50,12 @@ make-signoff, fourth start,   GDS           +10.3    0        +12.4    0        
   route repair (partition)
 make-signoff, fourth start    global route  +0.11    not read not read 0         not not read
   (top, views 0.03 ps apart)
+make-signoff, fifth start     GDS           +9.9     0        +7.3     not read  0   37 touched
+  (partition ECO)
+make-signoff, fifth start     global route  +0.14    not read +15.0    0         not not read
+  (top)
+make-signoff, fifth start     GDS           -14.1    -0.028   -0.3     0         2   6,745 um2
+  (top, route-repaired)
 eco-top, seventh trial        route         not read not read not read not read  25  528 touched
 make signoff (partition)      GDS           +7.9     0        +2.6 FF  0         0   7,229 um2
 make signoff 2 (partition)    GDS           +8.3     0        +3.0 FF  0         0   7,229 um2
@@ -72,7 +78,10 @@ third start give their global route reports, the rerun's hold at the flow's 15 p
 (runs/make-signoff.rst). The fourth start's partition rows are its signoff runs', before
 and after the partition's route repair, with hold the worst over the corners and the cell
 area; its top row is the global route report of the top built on the first route repair's
-views, which differ from the final ones by 0.03 ps on one input (runs/make-signoff.rst). The ECO rows give
+views, which differ from the final ones by 0.03 ps on one input (runs/make-signoff.rst). The fifth start's partition ECO row and its route-repaired top row are their signoff
+runs', with hold the worst over the corners and the router's count from signoff's routing
+check; its top global route row is the flow's report, hold at the flow's 15 ps margin
+(runs/make-signoff.rst). The other ECO rows give
 the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
 are also signoff's.
 

@@ -653,3 +653,129 @@ The top was in global routing, on those views, at the time of writing.
 Not run in this start: the top's detailed routing, route repair, views and sign-off, our own
 checks on either level, the scan shift on the new layouts and both ECO revisions. The ECO
 partition was started twice and stopped each time because its base changed.
+
+Fifth start, the top on the final views
+---------------------------------------
+
+The build folder of the fourth start survived, so ``make signoff NUM_CORES=11
+SIGNOFF_CORES=11`` was taken up in the clone at ``441642b``, whose changes since ``f7da93d``
+are records and pending rows only. make found the partition and its views done and went on
+with the top from global routing. Beside it, the partition's ECO, its views and its sign-off
+ran on 4 threads (``make eco-subarray eco-views-subarray NUM_CORES=4``, then ``make
+signoff-eco-subarray SIGNOFF_CORES=4``). The top's stages on 11 threads, up to the clock tree
+in the fourth start:
+
+=================== ========== ============
+top stage           time       peak memory
+=================== ========== ============
+global placement    14 min     1.2 GB
+resize              7 min      1.0 GB
+detailed placement  10 min     1.3 GB
+clock tree          16 min     1.8 GB
+global route        28 min     2.8 GB
+detailed route      1 h 51 min 23.1 GB
+route repair        about 1 h 40 min, two starts
+=================== ========== ============
+
+Global routing ended with no overflow, setup +0.14 ps and hold +15.0 ps at the flow's margin,
+and 7 pins over the slew limit after the last timing repair. Detailed routing went from
+15,736 violations to 2 by its 8th iteration and held those 2 to its 64th and last, both at
+``u_sa2``'s west edge (x 290.88 um): an M2 spacing of ``net17911`` and an M6 short of
+``net17948`` into the partition's obstruction. Both nets run from the top region (x 277 to
+279 um) to buffers in the south channel below ``u_sa2``, through the 4 um between
+``u_beam/u_reorder_b``'s macro and the partition.
+
+The route repair stopped in its setup repair::
+
+    Route repair before: setup slack -9.0 ps at slow
+    Route repair with the repair's margins: setup slack -55.9 ps at slow
+    [INFO RSZ-0032] Inserted 166 hold buffers.
+    [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    [WARNING FLW-0970] Route repair: setup repair stopped with GRT-0703, again without buffering
+    [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove CloneMove
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Both tries began by removing buffers, which merges two nets' global routes; the partition's
+route repair and the ECOs skip buffer removal and have not met the error. Since ``e1d0386``
+the top's repair goes on without buffer removal first and drops buffering only after that.
+Started again from the same extraction, it read::
+
+    [WARNING FLW-0970] Route repair: setup repair stopped with GRT-0703, again with fewer moves
+    final |  0 |  40 |  1 |  0 |  2 | +0.0% | 10.270 | ... | u_sa3/cfg_init_gain[5]
+    [INFO FLW-0965] Route repair: 258 cells added or changed, 1867 fill cells removed around them
+    [WARNING FLW-0976] Route repair: 1 new buffers found no row within reach and were taken out again: u_beam/wire23963
+    [INFO FLW-0967] Route repair: 477 nets to route again, around 257 touched cells
+    violations after each iteration: 991 52 48 3 3 2 2 2 2 2 2
+    [INFO FLW-0948] Violation round 1: 2 violations, 0 cells moved, 2 nets to route again
+    [INFO FLW-0948] Violation round 2: 4 violations, 0 cells moved, 2 nets to route again
+    [WARNING FLW-0971] Route repair: detailed routing left 6 violations after its iteration 10
+    [INFO DPL-0001] Placed 62218 filler instances.
+    Route repair after, fast: 0 pins over the slew limit (worst 0.0 ps), 1 hold misses (worst slack -0.3 ps)
+    Route repair after: setup slack -14.1 ps at slow
+
+The two violations are the base routing's, on the same two nets, and each clearing round
+made more of them (4, then 6, all M6 shorts and M2 spacing at x 290.88 um), since no cell
+stands within reach to move and the router leads the nets through the same gap again.
+
+The final report reads setup -14.13 ps (TNS -28.3 ps) from ``u_core_reset_sync/sync_n`` to
+``stream_enable[1]``: the reset synchronizer stands in the top region and the stream-enable
+register in the south channel below ``u_sa1``, and the route repair's side-channel step led
+that net (``net23918``, 76.9 ps at its far end) round through the top region, 414 um with 8
+repeaters. The path holds 35 buffers and reaches the register at 1,368.6 ps. The detour
+step chooses nets by slew alone and does not look at their slack.
+
+The partition's ECO on the route-repaired partition took 63 minutes to its GDS, its views 4
+and its sign-off 47, on 4 threads::
+
+    ECO before, slow: 17 pins over the slew limit (worst 94.5 ps), 0 hold misses (worst slack 25.8 ps)
+    ECO before: setup slack 10.3 ps at slow
+    ECO after, slow: 0 pins over the slew limit (worst 0.0 ps), 0 hold misses (worst slack 25.8 ps)
+    ECO after, fast: 0 pins over the slew limit (worst 0.0 ps), 0 hold misses (worst slack 5.0 ps)
+    ECO after: setup slack 9.9 ps at slow
+    ECO: added 33, resized 4, moved 0 of 55368 instances, 0.07% touched, largest move 0.000 um
+    violations after each iteration: 383 10 3 0
+
+    figures: bench_block_cycles=256 synth_cells=55362 die_area_um2=16940 core_area_um2=16372
+      cell_area_um2=7256.3 wire_length_um=2.3466e+05 power_mw=59.64 period_ns=0.8928
+      setup_slack_ns=0.009939 hold_slack_ns=0.007321 timed_endpoints=19508 ...
+    SIGNOFF PASS dbf_subarray_eco: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+
+The ECO's figures are at its 80 ps slew limit and 10 ps of hold uncertainty, and its timing
+figures rest on the corner-scaled SRAM view (estimates).
+
+The top's sign-off ran in make signoff on 11 threads (46 minutes)::
+
+    FAIL  structure    6 of 7 items passed
+            fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": place15357.A
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.014134 ns (at least 0), u_core_reset_sync/sync_n$_DFF_P_/QN to stream_enable[1]$_DFF_P_/D; 2 of 9975 endpoints miss, by 0.02825 ns in all
+            fail hold/func/FF: -0.000255 ns (at least 0), u_csr/ctl_phase$_SDFF_PN0_/QN to u_csr/load_pending$_SDFF_PN0_/D; 1 of 9973 endpoints miss
+            fail hold/shift/FF: -0.000255 ns (at least 0), same path
+    OPEN  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M2: 1 ... net17911 and obstruction ... at 290.874 34.875 um
+            fail rules/Short/M6: 1 ... net17948 and obstruction ... at 290.933 27.856 um
+    OPEN  drc          3 of 4 items passed
+            fail rule/M4.W.3: 3545 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    FAIL  levels       1 of 2 items passed
+            fail pending/*: nothing fails under the pending row dbf_top:levels: remove the row
+    OPEN  record       15 of 16 items passed
+            fail setup_slack_ns: -0.014134, recorded as 0.00939 (within 0.0179)
+    figures: bench_block_cycles=256 synth_cells=42164 die_area_um2=87477 core_area_um2=85939
+      cell_area_um2=6744.6 wire_length_um=2.8965e+05 power_mw=292.49 period_ns=0.8928
+      setup_slack_ns=-0.014134 hold_slack_ns=-0.000255 timed_endpoints=20128 ...
+    SIGNOFF FAIL dbf_top (not signed off): 24 passed; failed: structure, levels; open: routing, drc, slack, record
+
+LVS, equivalence, electrical (no pin over the slew limit), power, IR drop, the bench and
+gate-level simulation passed. Levels now finds the partition's judged run, so the top's
+power counts the partitions again (292.5 mW) and the levels row was removed. ``place15357``
+is the buffer that the stopped buffer removal had taken out of its nets without deleting it:
+in the routed database its input was on ``net15356`` and its output on ``net15355``, and in
+the final one it has no pin connected. Since ``8606764`` the route repair removes such cells
+after GRT-0703; the step, run on this top's final database in a session of its own, found
+and removed ``place15357`` alone. The drc row stays a tool row (M4.W.3 inside the
+partitions only). The setup path and the router violations are listed in ``signoff/pending``.
+
+Not run in this start: the top's route repair with the two fixes above, our own checks to
+their end, the scan shift on the new layouts, the top's ECO and the ECO views and sign-off of
+the top.

@@ -16,7 +16,7 @@ withdrawn, and a step that a load had dropped coming back after a loss of lock).
 test in the unit benches that fails on the RTL before the repair. The constraints scale the
 fake SRAMs' typical view to SS and FF by the kit's own flip-flop ratios (specification, SRAM
 timing), so every figure on an SRAM path is an estimate. Both levels are being laid out again
-for these changes in `make signoff`'s fourth start (runs/make-signoff.rst).
+for these changes in `make signoff`'s fourth and fifth starts (runs/make-signoff.rst).
 
 In that run the partition was laid out with a tie cell for every tie load and repaired once
 more after routing on its own extraction (`flow/subarray/route_repair.tcl`). Its sign-off
@@ -29,13 +29,19 @@ sets on the SRAM clock pins replaces the clock's uncertainty for both checks. Th
 repairs and ECOs now set both figures; the clock tree stage still sets the hold figure alone
 (noted in the specification, Clock trees), which the partition's route repair makes good.
 
-The top was started again from synthesis on the final partition views and was in
-global routing at the time of writing. Its previous build on the same partition with views that
-differ by 0.03 ps on one input reached global routing with no overflow and setup +0.11 ps.
-The top's route repair, views and sign-off, our own checks, the scan shift on the new
-layouts and both ECO revisions have not run in this start.
+The partition's ECO on that partition says SIGNOFF PASS, 29 checks passed (setup +9.9 ps,
+hold +7.3 ps at 10 ps of hold uncertainty, estimates; 0 pins over 80 ps; 37 cells added or
+resized, 0.07% of instances). The top, built on the final partition views and route-repaired,
+says SIGNOFF FAIL: setup -14.1 ps at SS from the core reset synchronizer to
+`stream_enable[1]` (a net that the route repair led round through the top region), hold
+-0.3 ps at FF on one path in `u_csr`, two router violations at `u_sa2`'s west edge, one
+buffer left with no pin connected by a route repair step that an OpenROAD error (GRT-0703)
+stopped, and the tool row for drc. LVS, equivalence, electrical, power (292.5 mW with the
+partitions), IR drop and the bench pass there. The route repair now goes on past that error
+and removes such cells, but has not run again. Our own checks, the scan shift on the new
+layouts and the top's ECO have not run on this top.
 
-The picture above is the routed top of the second start. The figures of the second start,
+The picture above is the routed top of the fifth start. The figures of the second start,
 on the RTL before the repairs and with the SRAMs derated 10% at every corner, stand in the
 table below where no new figure exists yet, and are marked so. In that run the partition
 and its ECO said SIGNOFF PASS, and the top failed on setup to `scan_out[8]` (-49.2 ps), two
@@ -62,19 +68,19 @@ report, a review or a failing test, stated in the commit.
 | partition cells | about 22,000 (66,000 at most synthesized) | 48,901 synthesized | runs/make-signoff.rst, fourth start |
 | top cells (own logic) | about 18,000 (54,000 at most) | 42,729 synthesized | runs/top-outline.rst |
 | routed partition, setup at SS, hold at FF | 0 ps or better | fourth start with its route repair, SRAM corner-scaled (estimate): setup +10.3 ps, hold +12.4 ps, cell area 7,252 um2; sign-off failed only on three pending rows under which nothing failed, since removed SIGNOFF PASS on the run after. Before the route repair: setup -2.6 ps (2 SRAM inputs), hold +8.8 ps | runs/make-signoff.rst |
-| ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | not run on the fourth start's partition; before the repairs, SRAMs derated 10%: setup +3.8 ps, hold +4.6 ps, 0 pins over 80 ps, 0.28% touched; SIGNOFF PASS | runs/eco-subarray.rst |
+| ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | fifth start, on the route-repaired partition, SRAM corner-scaled (estimate): setup +9.9 ps, hold +7.3 ps, 0 pins over 80 ps, 0.07% touched; SIGNOFF PASS | runs/make-signoff.rst, fifth start |
 | ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | sixth trial: setup +2.1 ps, hold +4.2 ps, 7 pins over 80 ps (5 of them on side-channel nets), 0.93% touched, 1 router violation; in make signoff's second run: setup -17.6 ps, 30 pins over 80 ps, 1.02% touched, no database written; not signed off | runs/eco-top.rst, runs/make-signoff.rst |
 | routed top, setup at SS, hold at FF | 0 ps or better | before the repairs, SRAMs derated 10%: setup +9.4 ps, hold +4.5 ps; flat timing setup +8.6 ps, hold -8.6 ps at FF in shift since the ready input lost the beam load | runs/top-route-repair.rst, runs/eco-top.rst |
-| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | fourth start: rebuilt on the final partition views, not yet routed; its build on views 0.03 ps apart read +0.11 ps and 0 overflow at global routing. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
+| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
-| max transition | 120 ps | partition, fourth start: 0 pins over; top: 0 pins over before the repairs | runs/make-signoff.rst, runs/top-route-repair.rst |
+| max transition | 120 ps | partition, fourth start: 0 pins over; top, fifth start: 0 pins over | runs/make-signoff.rst, runs/top-route-repair.rst |
 | clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top: passes, worst 71.7 ps | `make check-clock-slew` |
 | clock-pin slew at TT (signoff) | 60 ps | partition 21.7 ps; top passes | runs/partition-outline.rst, runs/top-route-repair.rst |
 | static IR drop | 0.5% in the partition, 1.5% at the top, 2% summed | partition 0.25% VDD, 0.31% VSS; top 0.80%, 0.80%; summed 1.05%, 1.11% | runs/partition-outline.rst, runs/top-route-repair.rst, `make check-ir` |
 | partition utilization | 56% | 56.5% routed | runs/partition-outline.rst |
 | SLVT share | at most 28% | partition 6.1%; top 1.3% | `make check-slvt` |
 | hold buffers | under 8% of cell area | partition 2.98%; top 3.38% | `make check-hold-buffers` |
-| DRC, LVS | clean | partition clean; top: LVS and routing clean, drc fails only M4.W.3 inside the partitions (signoff does not draw their SRAMs' pins; listed in `signoff/pending`) | runs/partition-outline.rst, runs/top-route-repair.rst |
+| DRC, LVS | clean | partition clean; top, fifth start: LVS clean, 2 router violations at `u_sa2`'s west edge, drc fails only M4.W.3 inside the partitions (signoff does not draw their SRAMs' pins; listed in `signoff/pending`) | runs/make-signoff.rst, runs/partition-outline.rst |
 | scan shift through every chain at 100 MHz | every bit | 11 of 11 top chains, 8 of them through the partitions, on the repaired top and on the top of make signoff's second run | `make scan-top`, runs/top-route-repair.rst, runs/make-signoff.rst |
 | early constraint checks | pass | both levels pass (`signoff run --early`) | `make ci` |
 
