@@ -525,10 +525,31 @@ clock arrives nearest the clock's mean, which the constraints choose when they a
 the repair reads them again once the routed parasitics are in, after its clock moves and
 after its final extraction. The repair then works in this order:
 
+#. Edge guards. A global routing cell (0.57 um) that straddles a partition's west or
+   east edge keeps only the few tracks between the edge and its far side open below M7,
+   and global routing still leads a net through it where that is shortest. Detailed
+   routing then has to drop a via within a spacing of the partition's obstruction: the
+   fifth start's base top kept an M2 spacing miss at a via on the last M3 track before
+   ``u_sa2``'s west edge, and an M6 short under a via from M7 just inside it, through 64
+   iterations and both of its route repair's clearing rounds. Each violation that the
+   base's detailed routing left within 0.6 um of a partition's west or east edge
+   therefore gets routing obstructions on M2 to M7 over a box 0.6 um to either side of
+   the edge and 1.2 um above and below the violation (``flow/top/edge_guard.tcl``)
+   before global routing reads the layers. Before the changed nets are routed, the nets
+   whose route guides meet such a box lose their wires and get new global routes clear
+   of it. Incremental global routing routes again only a net whose pins have changed, so
+   one pin of each such net is disconnected, the incremental global route is ended and
+   started again, and the pin is connected again. A pin connected again at once, or
+   cleared guides, gave no new route in a trial on the fifth start's routed top.
 #. Nets from the north channel to the south one outside the top region go round through
    the top region on ``BUFx6f`` repeaters 50 um apart, as in the top's ECO (ECO revision),
    since no row in a side channel holds a repeater and ``repair_design`` would put its
-   buffers there.
+   buffers there. A detour costs its path about 0.75 ps for each um of its length at SS
+   (the fifth start's 8 repeaters over 414 um took 295 ps). Where a net's worst setup
+   slack is less than that, a net that reads at most 78 ps at its far end, under the ECO's
+   80 ps, stays straight, and a slower one gets SLVT repeaters (``BUFx6f`` in SLVT). The
+   fifth start's detour of the net to ``stream_enable[1]``'s data input, which read 161 ps
+   with 174.8 ps of setup slack, left that path at -14.1 ps after routing.
 #. Slew, capacitance and fanout, with 10% margin, and output ports still over the limit get
    repeaters at most 50 um apart on the line from their driver. Repair judges a changed net
    by its placement estimate, which had put ``scan_out[5]``'s last 106 um under the limit.
@@ -538,7 +559,15 @@ after its final extraction. The repair then works in this order:
    BUFx12 or, where that is not enough, a BUFx12 of their own beside the driver, fed from
    the driver's input so that they keep their number of stages. Signoff holds clock pins to
    60 ps at TT, and a long wire's slew changes little between the corners.
-#. Hold to a 5 ps margin and setup to a 10 ps margin. Meanwhile the partitions' clock pins
+#. Hold to a 10 ps margin and setup to a 10 ps margin. With a 5 ps hold margin the fifth
+   start's repair ended at -0.3 ps of hold at FF after routing, at
+   ``u_csr/load_pending``, whose data path it had not changed. If setup repair stops with
+   GRT-0703 (no routing segment at a pin), which it did in both of the fifth start's
+   tries, each of which began by removing buffers, it runs again without buffer removal
+   and last without buffering as well. A buffer removal that the error interrupted can
+   leave its buffer with no pin connected (sign-off's structure item found one such
+   ``BUFx3`` undriven), so cells whose signal pins are all unconnected are removed after
+   each such stop. Meanwhile the partitions' clock pins
    carry 55 ps of setup uncertainty, the sample inputs a minimum input delay of -35 ps and
    the beam and delay ready inputs one of -20 ps, because flat timing reads the
    partitions' boundary paths up to 26 ps worse for setup and 25 ps worse for hold than
@@ -562,12 +591,16 @@ after its final extraction. The repair then works in this order:
    whatever the number of changed nets, and once held a last violation for 27 more
    iterations of up to 15 minutes each. The last few violations of every top so far
    have stayed beside a partition's edge for tens of iterations, so further iterations
-   are not the remedy. Instead, each cell with a pin on a net that a violation names,
-   within 1 um of the violation, moves along its row into space that only fill holds
-   (up to 4 sites in the first round and 8 in the second). This gives its pins other
-   access points and its nets a new global route. The wires of the named nets and of the
-   moved cells' nets are routed again, with detailed routing stopped after its iteration 4.
-   Whatever two such rounds leave is named in the log and judged by the sign-off DRC item.
+   are not the remedy.
+#. Violations that detailed routing still leaves get two rounds in which each cell with a
+   pin on a net that a violation names, within 1 um of the violation, moves along its row
+   into space that only fill holds (up to 4 sites in the first round and 8 in the second).
+   This gives its pins other access points, but not always a new global route: in a
+   trial on the fifth start's routed top, moves of up to 4 sites gave 2 of 11 nets a new
+   route, and a net that keeps its route guides takes the same way again. The wires of the named nets and
+   of the moved cells' nets are routed again, with detailed routing stopped after its
+   iteration 4. Whatever two such rounds leave is named in the log and judged by the
+   sign-off DRC item.
 
 Power grid
 ----------
@@ -895,10 +928,12 @@ top region, and whose far end reads over 40 ps, round through the top region. Be
 channel to the top region, up or down the region's first column clear of its macros, and
 along the far channel to the loads. The way is about 410 um long in place of 161 um. Most
 of these nets are scan links and the scan enable. The one functional path among them, to
-the stream enables, kept about 157 ps of setup slack on placement estimates when the base
-top was tried. The channels at the die's west and east edges are left alone, because their
-wires run on M5 and read about 63 ps. The route repair of the base does the same at the same
-slew, so a base built since leads these nets round itself.
+the stream enables, has too little setup slack for the detour's delay, so the rule of the
+route repair applies here too: such a net stays straight if it reads at most 78 ps, and
+otherwise its repeaters are SLVT (Top). The channels at the die's west and east edges are
+left alone, because their wires run on M5 and read about 63 ps. The route repair of the
+base does the same with the same settings, so a base built since leads these nets round
+itself.
 
 Repair at the top also keeps the route repair's margins at the partition boundary (Clock
 trees). Flat timing reads paths into a partition up to 30 ps worse for setup than the

@@ -1141,9 +1141,15 @@ proc eco_size_up_drivers {} {
 # net reads 70 to 84 ps. Every such net over the given slew gets a repeater
 # chain along its own channel to the top region, through the top region clear
 # of its macros, and along the far channel to its loads. The channels at the
-# die's edges are left alone, since their M5 wires read about 63 ps. Returns
-# one line for each net.
-proc eco_detour_channels {cell spacing slew prefix} {
+# die's edges are left alone, since their M5 wires read about 63 ps.
+# A detour costs its path about the given delay for each um of its length (a
+# repeated line of the given cell): the fifth start's route repair led the net
+# to stream_enable[1]'s data input (161 ps, +174.8 ps of setup slack) round by
+# 410 um, and that path ended at -14.1 ps. So where a net's worst setup slack
+# is less than that cost, a net whose far end reads at most straight_slew stays
+# straight, and a slower one gets its repeaters of the fast cell. Returns one
+# line for each net.
+proc eco_detour_channels {cell spacing slew straight_slew delay_per_um fast_cell prefix} {
   set block [ord::get_db_block]
   set partitions [lsort -real -index 0 [lmap name $::partitions {
     set box [[$block findInst $name] getBBox]
@@ -1235,6 +1241,18 @@ proc eco_detour_channels {cell spacing slew prefix} {
     # Repeaters at even steps along the way, placed from the loads back
     set legs [list [expr {abs($load_x - $climb_x)}] [expr {abs($near_y - $far_y)}] [expr {abs($climb_x - $driver_x)}]]
     set length [tcl::mathop::+ {*}$legs]
+    # An unconstrained net reads no slack and is led round.
+    set slack [get_property [get_pins [iterm_name $driver]] slack_max]
+    set cost [expr {$delay_per_um * $length}]
+    set repeater $cell
+    if {[string is double -strict $slack] && $slack < $cost} {
+      if {$load_slew <= $straight_slew} {
+        lappend lines [format "%s at %s ps stays straight: %.1f ps of setup slack, %.0f ps for %.0f um round the top region" \
+          $net_name $load_slew $slack $cost $length]
+        continue
+      }
+      set repeater $fast_cell
+    }
     set segments [expr {int(ceil($length / $spacing))}]
     set load_pins [lmap load $loads {get_pins [iterm_name [lindex $load 0]]}]
     for {set i 1} {$i < $segments} {incr i} {
@@ -1249,12 +1267,12 @@ proc eco_detour_channels {cell spacing slew prefix} {
         set x [expr {$climb_x + ($driver_x - $climb_x) * ($along - [lindex $legs 0] - [lindex $legs 1]) / [lindex $legs 2]}]
         set y $near_y
       }
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
+      set buffer [insert_buffer -buffer_cell $repeater -load_pins $load_pins -location [list $x $y] \
         -buffer_name $prefix -net_name ${prefix}_net]
       set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
     }
-    lappend lines [format "%s at %s ps goes round through the top region at x %.1f um: %.0f um, %d repeaters" \
-      $net_name $load_slew $climb_x $length [expr {$segments - 1}]]
+    lappend lines [format "%s at %s ps goes round through the top region at x %.1f um: %.0f um, %d repeaters %s" \
+      $net_name $load_slew $climb_x $length [expr {$segments - 1}] $repeater]
   }
   return $lines
 }

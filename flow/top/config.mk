@@ -198,9 +198,20 @@ export ROUTE_REPAIR_PORT_REPEATER_SPACING    = 50
 # Nets between the north and south channels outside the top region whose far
 # end reads over 40 ps go round through the top region: repeater cell, spacing
 # (um) and slew (ps). Alone on M7, such a net reads 70 to 84 ps, over the ECO's
-# 80 ps with its margin, so the ECO revision keeps the same ways.
-export ROUTE_REPAIR_DETOUR                   = BUFx6f_ASAP7_75t_L 50 40
-export ROUTE_REPAIR_HOLD_MARGIN              = 5
+# 80 ps with its margin, so the ECO revision keeps the same ways. Where a
+# net's setup slack is less than 0.75 ps for each um of the detour (the fifth
+# start's 8 BUFx6f 50 um apart took 295 ps over 414 um at SS), a net that
+# reads at most 78 ps, under the ECO's limit, stays straight, and a slower one
+# gets SLVT repeaters.
+export ROUTE_REPAIR_DETOUR                   = BUFx6f_ASAP7_75t_L 50 40 78 0.75 BUFx6f_ASAP7_75t_SL
+# Routing obstructions over violations that detailed routing left at a
+# partition's edge: half width across the edge, one guide cell and a little
+# more, and the height added above and below the violation (um).
+export ROUTE_REPAIR_EDGE_GUARD               = 0.6 1.2
+# The repair judges hold on placement estimates for the nets that it changes.
+# With a 5 ps margin the fifth start's repair ended at -0.3 ps of hold after
+# routing, at u_csr/load_pending, whose data path it had not changed.
+export ROUTE_REPAIR_HOLD_MARGIN              = 10
 export ROUTE_REPAIR_SETUP_MARGIN             = 10
 export ROUTE_REPAIR_ROOM                     = 2
 export ROUTE_REPAIR_MAX_DISPLACEMENT         = 10

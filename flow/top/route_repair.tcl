@@ -74,6 +74,13 @@ set connections [eco_connections]
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 source [file join [file dirname [info script]] side_channels.tcl]
+# Violations that detailed routing left at a partition's edge get routing
+# obstructions before global routing reads the layers (edge_guard.tcl).
+source [file join [file dirname [info script]] edge_guard.tcl]
+set guard_boxes [edge_guard_boxes [need_file $::env(REPORTS_DIR)/5_route_drc.rpt] {*}$::env(ROUTE_REPAIR_EDGE_GUARD)]
+set guard_obstructions [edge_guard_obstruct $guard_boxes $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)]
+set guard_nets [edge_guard_nets $guard_boxes $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)]
+utl::info FLW 979 "Route repair: [llength $guard_boxes] edge guards ([join [lmap box $guard_boxes {format {%.2f %.2f %.2f %.2f um} {*}[lmap value $box {ord::dbu_to_microns $value}]}] {, }]) by $guard_obstructions obstructions"
 global_route -start_incremental
 
 # Nets across the partition row
@@ -281,6 +288,10 @@ utl::info FLW 965 "Route repair: [llength $changed] cells added or changed, [eco
 set changed [eco_place_changed $changed $room $::env(ROUTE_REPAIR_MAX_DISPLACEMENT) $before "Route repair"]
 
 # Route, fill and extract
+# The nets that meet an edge guard are routed again. This comes after the
+# repair commands: the estimator stops with EST-0104 if the database changes
+# before the first one.
+utl::info FLW 980 "Route repair: [edge_guard_reroute $guard_nets] nets that meet an edge guard to route again: $guard_nets"
 set touched [route_repair_route_and_fill $connections $before]
 
 # Figures on the extracted layout
