@@ -150,8 +150,11 @@ finish-top: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/5_route.spef: $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=6_0_route_extract
 
+# Setup that routing leaves under the margin is then met by threshold swaps,
+# which change no wire (flow/top/setup_swap.tcl).
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.spef
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/setup_swap.tcl RUN_LOG_NAME_STEM=6_0_setup_swap
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb
 	$(ORFS_TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed

@@ -216,6 +216,10 @@ export ROUTE_REPAIR_SETUP_MARGIN             = 10
 export ROUTE_REPAIR_ROOM                     = 2
 export ROUTE_REPAIR_MAX_DISPLACEMENT         = 10
 export ROUTE_REPAIR_DRT_END_ITER             = 10
+# Paths under 5 ps of setup at SS on the route-repaired top's extraction take
+# SLVT masters of their cells, in up to 4 rounds, unless a pin's hold slack at
+# FF would fall under 5 ps (setup_swap.tcl): margin, hold floor (ps), rounds.
+export SETUP_SWAP                            = 5 5 4
 # Violations still left get up to two rounds of cell moves and rerouting
 # (eco_clear_violations), each stopping after its 4th iteration.
 export ROUTE_REPAIR_CLEAR_ROUNDS             = 2
