@@ -601,6 +601,14 @@ after its final extraction. The repair then works in this order:
    of the moved cells' nets are routed again, with detailed routing stopped after its
    iteration 4. Whatever two such rounds leave is named in the log and judged by the
    sign-off DRC item.
+#. Threshold swaps (``flow/top/setup_swap.tcl``, a session of its own on the written
+   database and its extraction). Repair meets setup with a margin on placement
+   estimates for the nets that it changes, and routing moves their delays: the sixth
+   start's repair met +10 ps on its estimates and read -1.4 ps after routing. Every cell
+   with an output on a path under 5 ps of setup at SS takes the SLVT master of the same
+   cell, which has the same outline and pins, so no wire changes and the extraction
+   stands. A swap that takes a pin's hold slack at FF under 5 ps, or under what it was,
+   is undone, and the step fails if setup or hold got worse. It runs up to four rounds.
 
 Power grid
 ----------
