@@ -56,6 +56,8 @@ make-signoff, fifth start     global route  +0.14    not read +15.0    0        
   (top)
 make-signoff, fifth start     GDS           -14.1    -0.028   -0.3     0         2   6,745 um2
   (top, route-repaired)
+make-signoff, sixth start     GDS           +5.7     0        +4.5     0         0   6,747 um2
+  (top, route-repaired again)
 eco-top, seventh trial        route         not read not read not read not read  25  528 touched
 make signoff (partition)      GDS           +7.9     0        +2.6 FF  0         0   7,229 um2
 make signoff 2 (partition)    GDS           +8.3     0        +3.0 FF  0         0   7,229 um2
@@ -81,7 +83,9 @@ area; its top row is the global route report of the top built on the first route
 views, which differ from the final ones by 0.03 ps on one input (runs/make-signoff.rst). The fifth start's partition ECO row and its route-repaired top row are their signoff
 runs', with hold the worst over the corners and the router's count from signoff's routing
 check; its top global route row is the flow's report, hold at the flow's 15 ps margin
-(runs/make-signoff.rst). The other ECO rows give
+(runs/make-signoff.rst). The sixth start's top row is its signoff run's, on the fifth
+start's routed top repaired again with the edge guards, the slack-aware detours and the
+threshold swaps. The other ECO rows give
 the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
 are also signoff's.
 

@@ -15,8 +15,8 @@ INIT_GAIN 0x8000, an AXI4-Lite write or read taken at a control reset that the m
 withdrawn, and a step that a load had dropped coming back after a loss of lock). Each has a
 test in the unit benches that fails on the RTL before the repair. The constraints scale the
 fake SRAMs' typical view to SS and FF by the kit's own flip-flop ratios (specification, SRAM
-timing), so every figure on an SRAM path is an estimate. Both levels are being laid out again
-for these changes in `make signoff`'s fourth and fifth starts (runs/make-signoff.rst).
+timing), so every figure on an SRAM path is an estimate. Both levels were laid out again
+for these changes in `make signoff`'s fourth to sixth starts (runs/make-signoff.rst).
 
 In that run the partition was laid out with a tie cell for every tie load and repaired once
 more after routing on its own extraction (`flow/subarray/route_repair.tcl`). Its sign-off
@@ -31,17 +31,21 @@ repairs and ECOs now set both figures; the clock tree stage still sets the hold 
 
 The partition's ECO on that partition says SIGNOFF PASS, 29 checks passed (setup +9.9 ps,
 hold +7.3 ps at 10 ps of hold uncertainty, estimates; 0 pins over 80 ps; 37 cells added or
-resized, 0.07% of instances). The top, built on the final partition views and route-repaired,
-says SIGNOFF FAIL: setup -14.1 ps at SS from the core reset synchronizer to
-`stream_enable[1]` (a net that the route repair led round through the top region), hold
--0.3 ps at FF on one path in `u_csr`, two router violations at `u_sa2`'s west edge, one
-buffer left with no pin connected by a route repair step that an OpenROAD error (GRT-0703)
-stopped, and the tool row for drc. LVS, equivalence, electrical, power (292.5 mW with the
-partitions), IR drop and the bench pass there. The route repair now goes on past that error
-and removes such cells, but has not run again. Our own checks, the scan shift on the new
-layouts and the top's ECO have not run on this top.
+resized, 0.07% of instances). The top, built on the final partition views, was route-repaired
+again in the sixth start with edge guards against the router's last violations at a
+partition's edge, detours that weigh their nets' setup slack, hold to a 10 ps margin and,
+after routing, threshold swaps on the paths under 5 ps (23 cells to SLVT, no wire changed).
+Its sign-off failed only on four pending rows under which nothing failed any more
+(structure, slack, routing, record), since removed: setup +5.7 ps at SS and hold +4.5 ps at
+FF (estimates, SRAM corner-scaled), 0 router violations, 0 pins over the slew limit, power
+292.5 mW. The drc item stays open on its tool row (M4.W.3 markers inside the partitions
+only, where signoff draws no SRAM pins), so the top is not signed off. A confirming run of
+the four items without the rows is recorded in runs/make-signoff.rst where it finished. Our
+own SLVT, hold-buffer, channel, utilization and IR-sum checks pass on this top; the scan
+shift, clock slew and skew and flat timing have not run on it yet, and the top's ECO was in
+detailed routing at the time of this record.
 
-The picture above is the routed top of the fifth start. The figures of the second start,
+The picture above is the routed top of the sixth start. The figures of the second start,
 on the RTL before the repairs and with the SRAMs derated 10% at every corner, stand in the
 table below where no new figure exists yet, and are marked so. In that run the partition
 and its ECO said SIGNOFF PASS, and the top failed on setup to `scan_out[8]` (-49.2 ps), two
@@ -71,9 +75,9 @@ report, a review or a failing test, stated in the commit.
 | ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | fifth start, on the route-repaired partition, SRAM corner-scaled (estimate): setup +9.9 ps, hold +7.3 ps, 0 pins over 80 ps, 0.07% touched; SIGNOFF PASS | runs/make-signoff.rst, fifth start |
 | ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | sixth trial: setup +2.1 ps, hold +4.2 ps, 7 pins over 80 ps (5 of them on side-channel nets), 0.93% touched, 1 router violation; in make signoff's second run: setup -17.6 ps, 30 pins over 80 ps, 1.02% touched, no database written; not signed off | runs/eco-top.rst, runs/make-signoff.rst |
 | routed top, setup at SS, hold at FF | 0 ps or better | before the repairs, SRAMs derated 10%: setup +9.4 ps, hold +4.5 ps; flat timing setup +8.6 ps, hold -8.6 ps at FF in shift since the ready input lost the beam load | runs/top-route-repair.rst, runs/eco-top.rst |
-| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
+| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | sixth start, the fifth start's routed top route-repaired again, SRAM corner-scaled (estimate): setup +5.7 ps, hold +4.5 ps, 0 router violations; sign-off open only on the drc tool row. Fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
-| max transition | 120 ps | partition, fourth start: 0 pins over; top, fifth start: 0 pins over | runs/make-signoff.rst, runs/top-route-repair.rst |
+| max transition | 120 ps | partition, fourth start: 0 pins over; top, sixth start: 0 pins over | runs/make-signoff.rst, runs/top-route-repair.rst |
 | clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top: passes, worst 71.7 ps | `make check-clock-slew` |
 | clock-pin slew at TT (signoff) | 60 ps | partition 21.7 ps; top passes | runs/partition-outline.rst, runs/top-route-repair.rst |
 | static IR drop | 0.5% in the partition, 1.5% at the top, 2% summed | partition 0.25% VDD, 0.31% VSS; top 0.80%, 0.80%; summed 1.05%, 1.11% | runs/partition-outline.rst, runs/top-route-repair.rst, `make check-ir` |
