@@ -39,11 +39,11 @@ Its sign-off failed only on four pending rows under which nothing failed any mor
 (structure, slack, routing, record), since removed: setup +5.7 ps at SS and hold +4.5 ps at
 FF (estimates, SRAM corner-scaled), 0 router violations, 0 pins over the slew limit, power
 292.5 mW. The drc item stays open on its tool row (M4.W.3 markers inside the partitions
-only, where signoff draws no SRAM pins), so the top is not signed off. A confirming run of
-the four items without the rows is recorded in runs/make-signoff.rst where it finished. Our
-own SLVT, hold-buffer, channel, utilization and IR-sum checks pass on this top; the scan
-shift, clock slew and skew and flat timing have not run on it yet, and the top's ECO was in
-detailed routing at the time of this record.
+only, where signoff draws no SRAM pins), so the top is not signed off. A run of structure,
+slack and record without the rows passed them. Our own SLVT, hold-buffer, channel,
+utilization and IR-sum checks and flat timing (setup +3.0 ps at SS, hold +4.5 ps at FF, both
+modes) pass on this top; the scan shift and clock slew and skew have not run on it, and the
+top's ECO was in detailed routing at the time of this record.
 
 The picture above is the routed top of the sixth start. The figures of the second start,
 on the RTL before the repairs and with the SRAMs derated 10% at every corner, stand in the
@@ -75,7 +75,7 @@ report, a review or a failing test, stated in the commit.
 | ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | fifth start, on the route-repaired partition, SRAM corner-scaled (estimate): setup +9.9 ps, hold +7.3 ps, 0 pins over 80 ps, 0.07% touched; SIGNOFF PASS | runs/make-signoff.rst, fifth start |
 | ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | sixth trial: setup +2.1 ps, hold +4.2 ps, 7 pins over 80 ps (5 of them on side-channel nets), 0.93% touched, 1 router violation; in make signoff's second run: setup -17.6 ps, 30 pins over 80 ps, 1.02% touched, no database written; not signed off | runs/eco-top.rst, runs/make-signoff.rst |
 | routed top, setup at SS, hold at FF | 0 ps or better | before the repairs, SRAMs derated 10%: setup +9.4 ps, hold +4.5 ps; flat timing setup +8.6 ps, hold -8.6 ps at FF in shift since the ready input lost the beam load | runs/top-route-repair.rst, runs/eco-top.rst |
-| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | sixth start, the fifth start's routed top route-repaired again, SRAM corner-scaled (estimate): setup +5.7 ps, hold +4.5 ps, 0 router violations; sign-off open only on the drc tool row. Fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
+| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | sixth start, the fifth start's routed top route-repaired again, SRAM corner-scaled (estimate): setup +5.7 ps, hold +4.5 ps, 0 router violations; sign-off open only on the drc tool row; flat timing setup +3.0 ps, hold +4.5 ps at FF. Fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
 | max transition | 120 ps | partition, fourth start: 0 pins over; top, sixth start: 0 pins over | runs/make-signoff.rst, runs/top-route-repair.rst |
 | clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top: passes, worst 71.7 ps | `make check-clock-slew` |
