@@ -42,7 +42,8 @@ FF (estimates, SRAM corner-scaled), 0 router violations, 0 pins over the slew li
 only, where signoff draws no SRAM pins), so the top is not signed off. A run of structure,
 slack and record without the rows passed them. Our own SLVT, hold-buffer, channel,
 utilization and IR-sum checks and flat timing (setup +3.0 ps at SS, hold +4.5 ps at FF, both
-modes) pass on this top; the scan shift and clock slew and skew have not run on it, and the
+modes) and clock-net slew (worst 73.1 ps at SS) pass on this top; the scan shift and clock
+skew have not run on it, and the
 top's ECO was in detailed routing at the time of this record.
 
 The picture above is the routed top of the sixth start. The figures of the second start,
@@ -78,7 +79,7 @@ report, a review or a failing test, stated in the commit.
 | top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | sixth start, the fifth start's routed top route-repaired again, SRAM corner-scaled (estimate): setup +5.7 ps, hold +4.5 ps, 0 router violations; sign-off open only on the drc tool row; flat timing setup +3.0 ps, hold +4.5 ps at FF. Fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
 | max transition | 120 ps | partition, fourth start: 0 pins over; top, sixth start: 0 pins over | runs/make-signoff.rst, runs/top-route-repair.rst |
-| clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top: passes, worst 71.7 ps | `make check-clock-slew` |
+| clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top (sixth start): passes, worst 73.1 ps at SS | `make check-clock-slew` |
 | clock-pin slew at TT (signoff) | 60 ps | partition 21.7 ps; top passes | runs/partition-outline.rst, runs/top-route-repair.rst |
 | static IR drop | 0.5% in the partition, 1.5% at the top, 2% summed | partition 0.25% VDD, 0.31% VSS; top 0.80%, 0.80%; summed 1.05%, 1.11% | runs/partition-outline.rst, runs/top-route-repair.rst, `make check-ir` |
 | partition utilization | 56% | 56.5% routed | runs/partition-outline.rst |
