@@ -43,8 +43,8 @@ only, where signoff draws no SRAM pins), so the top is not signed off. A run of 
 slack and record without the rows passed them. Our own SLVT, hold-buffer, channel,
 utilization and IR-sum checks and flat timing (setup +3.0 ps at SS, hold +4.5 ps at FF, both
 modes) and clock-net slew (worst 73.1 ps at SS) pass on this top; the scan shift and clock
-skew have not run on it, and the
-top's ECO was in detailed routing at the time of this record.
+skew have not run on it. The top's ECO on it stalled in detailed routing at 276
+violations in the north channel and was stopped, so the ECO top has no database yet.
 
 The picture above is the routed top of the sixth start. The figures of the second start,
 on the RTL before the repairs and with the SRAMs derated 10% at every corner, stand in the
