@@ -146,7 +146,8 @@ and STATUS.loading is high until it ends. The first gap writes the bank in use, 
 of that gap already uses the loaded weights. A load cancels the update, swap and slope
 evaluation of every window in progress when the command reaches the core, except a ramp
 window whose ramp change reads (in the gap three blocks after the window's last block) come
-after the load's last gap. A load that cancels a ramp window drops its step.
+after the load's last gap. A load that cancels a ramp window drops its step: the front end's
+delay still changes, but the step holds back no window and no slope report.
 
 Resets
 ------
