@@ -27,7 +27,7 @@ TOP_RESULTS = $(WORK_HOME)/results/asap7/dbf_top/base
 .PHONY: synth-subarray floorplan-subarray place-subarray views-subarray clean-subarray
 .PHONY: cts-subarray grt-subarray route-subarray finish-subarray routed-views-subarray tree-views-subarray write-views-subarray scan-subarray picture-route-subarray
 .PHONY: netlist-top synth-top floorplan-top place-top cts-top grt-top route-top finish-top views-top bumps-top check-bumps clean-top
-.PHONY: size-subarray check-floorplan check-floorplan-top report-subarray report-top stitch-top scan-top
+.PHONY: size-subarray check-floorplan check-floorplan-top report-subarray report-top stitch-top scan-top trial-routed-slew
 
 # Partition
 synth-subarray:
@@ -105,6 +105,21 @@ SCAN_ODB ?= $(SUBARRAY_RESULTS)/6_final.odb
 
 scan-subarray:
 	NUM_CORES=$(NUM_CORES) bash tests/scan/run.sh $(SCAN_ODB)
+
+# Trial of the top route repair's slew rounds on the route-repaired partition,
+# with the slew limit lowered to the ECO's 80 ps so that some pins read over
+# it (flow/subarray/slew_trial.tcl): limit (ps), margin (%), repeater cell,
+# spacing (um), rounds. It reads copies in a variant of its own.
+SLEW_TRIAL ?= 80 10 BUFx6f_ASAP7_75t_L 50 2
+SLEW_TRIAL_RESULTS = $(WORK_HOME)/results/asap7/dbf_subarray/slew_trial
+
+trial-routed-slew:
+	rm -rf $(SLEW_TRIAL_RESULTS) && mkdir -p $(SLEW_TRIAL_RESULTS)
+	cp $(SUBARRAY_RESULTS)/6_1_fill.odb $(SLEW_TRIAL_RESULTS)/5_route.odb
+	cp $(SUBARRAY_RESULTS)/6_1_fill.spef $(SLEW_TRIAL_RESULTS)/5_route.spef
+	cp $(SUBARRAY_RESULTS)/6_1_fill.spef $(SLEW_TRIAL_RESULTS)/6_1_fill.spef
+	$(ORFS_SUBARRAY) FLOW_VARIANT=slew_trial SLEW_TRIAL="$(SLEW_TRIAL)" \
+	  run RUN_SCRIPT=$(CURDIR)/flow/subarray/slew_trial.tcl RUN_LOG_NAME_STEM=slew_trial
 
 report-subarray:
 	$(ORFS_SUBARRAY) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place CORNERS=slow

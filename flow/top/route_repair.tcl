@@ -294,6 +294,16 @@ set changed [eco_place_changed $changed $room $::env(ROUTE_REPAIR_MAX_DISPLACEME
 utl::info FLW 980 "Route repair: [edge_guard_reroute $guard_nets] nets that meet an edge guard to route again: $guard_nets"
 set touched [route_repair_route_and_fill $connections $before]
 
+# Slew on the extracted layout
+# repair_design judges the nets that it changes by their placement estimates,
+# and detailed routing can lead a net further than its estimate, so a pin can
+# read over the slew limit once the repaired top is routed. Nets with a pin
+# over the limit on this extraction are repaired on it (repair_routed_slew),
+# and the changed cells are placed, their nets routed and the top extracted
+# again (route_repair_routed_slew).
+set touched [route_repair_routed_slew $touched $room $::env(ROUTE_REPAIR_MAX_DISPLACEMENT) \
+  $::env(ROUTE_REPAIR_SLEW_MARGIN) {*}$::env(ROUTE_REPAIR_ROUTED_SLEW)]
+
 # Figures on the extracted layout
 read_constraints_again
 report_figures after

@@ -8,8 +8,10 @@
 # extraction, take the SLVT master of the same cell, which has the same
 # outline and pins, so that no wire changes. A swap that takes a pin's hold
 # slack at FF below the hold floor (or below what it was, if that was less) is
-# undone. The database is written again in place; its parasitics stand, since
-# no wire changed.
+# undone, and so is a swap on a load of a net that then reads over the slew
+# limit where it did not before (an SLVT input is a little heavier). The
+# database is written again in place; its parasitics stand, since no wire
+# changed.
 
 source [file join [file dirname [info script]] .. .. eco common.tcl]
 
@@ -30,6 +32,7 @@ set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) end]
 set before [eco_measure]
 eco_print_figures before $before "Setup swap"
+set slew_before [slew_violations]
 
 # The SLVT master of a cell, or "" where there is none or it may not be used
 proc slvt_master {name} {
@@ -60,6 +63,7 @@ proc pin_hold_slack {inst corner} {
 }
 
 set swapped {}
+set old_masters [dict create]
 set undone 0
 set swaps 0
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -103,6 +107,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       incr undone
       continue
     }
+    dict set old_masters [$inst getName] $old
     incr changed
     incr swaps
   }
@@ -111,10 +116,37 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
+# Swaps on the loads of nets that now read over the slew limit are undone.
+dict for {name figures} [slew_violations] {
+  if {[dict exists $slew_before $name]} {
+    continue
+  }
+  set net [pin_db_net $name]
+  if {$net eq "NULL"} {
+    error "the slew report names $name, which is on no net of the database"
+  }
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {[dict exists $old_masters $inst_name]} {
+      [$iterm getInst] swapMaster [dict get $old_masters $inst_name]
+      dict unset old_masters $inst_name
+      incr undone
+      incr swaps -1
+    }
+  }
+}
+
 set after [eco_measure]
 eco_print_figures after $after "Setup swap"
-utl::info FLW 982 "Setup swap: $swaps cells take their SLVT master, $undone swaps undone for hold"
-if {[dict get $after setup_worst] < [dict get $before setup_worst] || [dict get $after hold_worst_$fast] < min([dict get $before hold_worst_$fast], 0.0)} {
-  error "Setup swap: the swaps made setup or hold worse"
+utl::info FLW 982 "Setup swap: $swaps cells take their SLVT master, $undone swaps undone for hold or slew"
+set slew_worse 0
+foreach corner $::env(CORNERS) {
+  if {[dict get $after slew_pins_$corner] > [dict get $before slew_pins_$corner]} {
+    set slew_worse 1
+  }
+}
+if {[dict get $after setup_worst] < [dict get $before setup_worst] || [dict get $after hold_worst_$fast] < min([dict get $before hold_worst_$fast], 0.0)
+    || $slew_worse} {
+  error "Setup swap: the swaps made setup, hold or slew worse"
 }
 orfs_write_db $odb_file
