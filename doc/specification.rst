@@ -601,6 +601,26 @@ after its final extraction. The repair then works in this order:
    of the moved cells' nets are routed again, with detailed routing stopped after its
    iteration 4. Whatever two such rounds leave is named in the log and judged by the
    sign-off DRC item.
+#. Slew on the extracted layout. Repair judges the nets that it changes by their placement
+   estimates, and detailed routing can lead such a net further than its estimate, so a pin
+   can go over the 120 ps limit after the repair's own checks. Every signal net with a pin
+   over its limit at SS or FF on the route repair's own extraction is repaired on that
+   extraction: its driver takes the smallest larger drive of its family under which every
+   pin of the net reads at most 108 ps (the limit less the 10% margin) on the same wire.
+   Where no drive does, or the driver was sized in an earlier round, each load over the
+   limit gets a ``BUFx6f`` beside it and more on the line to the driver, at most 50 um
+   apart (loads within 25 um of each other share them), which also takes a heavy load,
+   such as a partition's input, off the long wire. Sized drivers are legalized near their
+   places first and step down a drive, or keep their master, where they find no room; the
+   new buffers are then placed, and the changed nets routed, filled and extracted again as
+   above. A sized driver's net is routed again and can read more on its new wire, so there
+   are up to three such rounds (``ROUTE_REPAIR_ROUTED_SLEW``), and a pin still over the
+   limit after them is named in the log, where the sign-off's electrical item then fails.
+   Clock nets are left to the clock steps, which balance them. The rounds were tried on
+   the route-repaired partition with the limit lowered to 80 ps (``make
+   trial-routed-slew``, two rounds), since a layout that meets its limit gives them
+   nothing to do: 39 pins over 80 ps at SS (worst 94.5 ps) went to none, with setup
+   (+10.5 ps) and hold unchanged (runs/routed-slew.rst). They have not yet run on a top.
 #. Threshold swaps (``flow/top/setup_swap.tcl``, a session of its own on the written
    database and its extraction). Repair meets setup with a margin on placement
    estimates for the nets that it changes, and routing moves their delays: the sixth
@@ -608,7 +628,10 @@ after its final extraction. The repair then works in this order:
    with an output on a path under 5 ps of setup at SS takes the SLVT master of the same
    cell, which has the same outline and pins, so no wire changes and the extraction
    stands. A swap that takes a pin's hold slack at FF under 5 ps, or under what it was,
-   is undone, and the step fails if setup or hold got worse. It runs up to four rounds.
+   is undone, and so is a swap on a load of a net that then reads over the slew limit
+   where it did not before, since an SLVT input is a little heavier. The step fails if
+   setup, hold or the number of pins over the slew limit got worse. It runs up to four
+   rounds.
 
 Power grid
 ----------

@@ -65,6 +65,10 @@ make signoff 2, partition ECO GDS           +3.4     0        +5.2 FF  not read 
 make signoff 2 (top)          GDS           -49.2    -0.05    +3.6 FF  0         2   6,773 um2
 make signoff 2, top ECO       route         -17.6    not read +3.9 FF  not read  0   701 touched
 scan pins and strips (top)    global route  +0.5     0        not read 0         not not read
+routed-slew, partition route  GDS           +10.5    not read +10.1 FF 0         0   not read
+  repair
+routed-slew, trial at 80 ps   route         +10.5    not read +10.1 FF 0         0   13 touched
+  (partition)
 ============================= ============= ======== ======== ======== ========= === ============
 
 The routed rows are from ``signoff run`` on the final layout, where timing is extracted and
@@ -85,7 +89,10 @@ runs', with hold the worst over the corners and the router's count from signoff'
 check; its top global route row is the flow's report, hold at the flow's 15 ps margin
 (runs/make-signoff.rst). The sixth start's top row is its signoff run's, on the fifth
 start's routed top repaired again with the edge guards, the slack-aware detours and the
-threshold swaps. The other ECO rows give
+threshold swaps. The routed-slew rows are the flow's own figures on its extraction, hold
+at FF with the flow's margins: the partition's route repair in a rebuild from an empty
+folder, and the slew rounds tried on it with the limit lowered to 80 ps, with the cells
+that they added or sized (runs/routed-slew.rst). The other ECO rows give
 the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
 are also signoff's.
 
@@ -96,5 +103,5 @@ Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``top-rtl-timing.rst`
 ``route-top.rst``, ``top-power-grid.rst``, ``top-clock-balance.rst``,
 ``partition-outline.rst``, ``top-port-skew.rst``, ``eco-subarray.rst``,
 ``top-outline.rst``, ``top-reroute.rst``, ``top-rebuild.rst``, ``top-route-repair.rst``,
-``eco-top.rst`` and ``make-signoff.rst``. The bench and mutant figures are in the
+``eco-top.rst``, ``make-signoff.rst`` and ``routed-slew.rst``. The bench and mutant figures are in the
 README; they come from ``signoff run`` with ``--only lock,design,bench,mutants``.

@@ -25,7 +25,15 @@ set touched [route_repair_routed_slew {} $::env(ROUTE_REPAIR_ROOM) $::env(ROUTE_
   $margin $cell $spacing $rounds]
 set after_figures [eco_measure]
 eco_print_figures "after, at $limit ps" $after_figures "Slew trial"
-utl::info FLW 986 "Slew trial: [llength [eco_touched $before]] cells added or changed against the partition"
+# Fill and decap cells are placed anew after each routing, so they are not
+# counted.
+set changed {}
+foreach inst [eco_touched $before] {
+  if {![is_physical $inst]} {
+    lappend changed $inst
+  }
+}
+utl::info FLW 986 "Slew trial: [llength $changed] cells added or changed against the partition, fill and decap cells aside"
 foreach corner $::env(CORNERS) {
   set pins_before [dict get $before_figures slew_pins_$corner]
   set pins_after [dict get $after_figures slew_pins_$corner]

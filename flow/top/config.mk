@@ -198,8 +198,11 @@ export ROUTE_REPAIR_PORT_REPEATER_SPACING    = 50
 # Nets with a pin over the slew limit on the routed top's extraction are
 # repaired on it to the limit less the slew margin, by a larger driver or by
 # repeaters at most this far apart (um), and placed and routed again, in up to
-# this many rounds: repeater cell, spacing, rounds.
-export ROUTE_REPAIR_ROUTED_SLEW              = BUFx6f_ASAP7_75t_L 50 2
+# this many rounds: repeater cell, spacing, rounds. A sized driver's net is
+# routed again and can read more on its new wire: in the partition's trial at
+# 80 ps, a net that read 68.6 ps with the larger driver on its old wire read
+# 88.1 ps once routed again, and the second round gave it a repeater.
+export ROUTE_REPAIR_ROUTED_SLEW              = BUFx6f_ASAP7_75t_L 50 3
 # Nets between the north and south channels outside the top region whose far
 # end reads over 40 ps go round through the top region: repeater cell, spacing
 # (um) and slew (ps). Alone on M7, such a net reads 70 to 84 ps, over the ECO's
