@@ -95,3 +95,12 @@ The top is being built in the same clone from an empty folder, on the partition 
 route repair with the slew rounds, its sign-off and the electrical item have not run yet,
 so no top figure stands here, and whether that top has a pin over the limit before the
 rounds is not known yet.
+
+A probe on this top's global route (``5_1_grt.odb``, global route parasitics, SS) read
+``u_sa3/cfg_init_gain[13]`` at 53.0 ps, driven alone by ``place15345``, a ``BUFx3`` 45 um
+to its west in the north channel (9.4 fF of wire); the other bits of the bus read 53 to
+68 ps at ``u_sa3``. If this top takes the same course as the one that read 137.2 ps, that
+net changes in the route repair or later, which the route repair's log will show. At that
+stage the pins over the limit were output ports and two repeater inputs, which the route
+repair's ``repair_design`` and port repeaters work on (``scan_out[6]`` 253.0 ps, ``scan_out[7]`` 214.9 ps,
+``wire18113/A`` 207.1 ps, ``u_beam/place16627/A`` 154.8 ps, ``scan_out[5]`` 154.4 ps).
