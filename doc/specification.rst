@@ -620,7 +620,10 @@ after its final extraction. The repair then works in this order:
    the route-repaired partition with the limit lowered to 80 ps (``make
    trial-routed-slew``, two rounds), since a layout that meets its limit gives them
    nothing to do: 39 pins over 80 ps at SS (worst 94.5 ps) went to none, with setup
-   (+10.5 ps) and hold unchanged (runs/routed-slew.rst). They have not yet run on a top.
+   (+10.5 ps) and hold unchanged. On a top rebuilt from an empty folder, setup repair
+   had left ``u_sa3/cfg_init_gain[0]`` on a ``BUFx3`` over 105 um, which read 138.5 ps
+   after routing; the first round sized the driver to ``BUFx8``, and the top's sign-off
+   found no pin over the limit (runs/routed-slew.rst).
 #. Threshold swaps (``flow/top/setup_swap.tcl``, a session of its own on the written
    database and its extraction). Repair meets setup with a margin on placement
    estimates for the nets that it changes, and routing moves their delays: the sixth

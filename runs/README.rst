@@ -69,6 +69,7 @@ routed-slew, partition route  GDS           +10.5    not read +10.1 FF 0        
   repair
 routed-slew, trial at 80 ps   route         +10.5    not read +10.1 FF 0         0   13 touched
   (partition)
+routed-slew, rebuilt top      GDS           +9.3     0        -0.3 FF  0         0   6,747 um2
 ============================= ============= ======== ======== ======== ========= === ============
 
 The routed rows are from ``signoff run`` on the final layout, where timing is extracted and
@@ -92,7 +93,9 @@ start's routed top repaired again with the edge guards, the slack-aware detours 
 threshold swaps. The routed-slew rows are the flow's own figures on its extraction, hold
 at FF with the flow's margins: the partition's route repair in a rebuild from an empty
 folder, and the slew rounds tried on it with the limit lowered to 80 ps, with the cells
-that they added or sized (runs/routed-slew.rst). The other ECO rows give
+that they added or sized (runs/routed-slew.rst). The rebuilt top's row is its signoff
+run's, on the top built from an empty folder on that partition with the slew rounds, its
+overflow the flow's global route and its DRC count the route repair's router count. The other ECO rows give
 the ECO script's own figures, at 10 ps of hold uncertainty; the third trial's slack and hold
 are also signoff's.
 

@@ -90,17 +90,71 @@ top as another.
 Top
 ---
 
-The top is being built in the same clone from an empty folder, on the partition above, at
-``fb4e268`` and later (``make signoff NUM_CORES=13``). It reached detailed routing; its
-route repair with the slew rounds, its sign-off and the electrical item have not run yet,
-so no top figure stands here, and whether that top has a pin over the limit before the
-rounds is not known yet.
+The top was built in the same clone from an empty folder, on the partition above (``make
+signoff NUM_CORES=13``, taken up at ``fb4e268`` and again at ``d0d72f9``, which change
+none of the top's steps before its route repair; its detailed routing started over at the
+last start). Global routing had no overflow (setup +0.37 ps), and detailed routing ended
+with 1 M2 spacing violation at ``u_beam/net16621``, which the route repair's routing
+cleared.
 
 A probe on this top's global route (``5_1_grt.odb``, global route parasitics, SS) read
 ``u_sa3/cfg_init_gain[13]`` at 53.0 ps, driven alone by ``place15345``, a ``BUFx3`` 45 um
 to its west in the north channel (9.4 fF of wire); the other bits of the bus read 53 to
-68 ps at ``u_sa3``. If this top takes the same course as the one that read 137.2 ps, that
-net changes in the route repair or later, which the route repair's log will show. At that
-stage the pins over the limit were output ports and two repeater inputs, which the route
-repair's ``repair_design`` and port repeaters work on (``scan_out[6]`` 253.0 ps, ``scan_out[7]`` 214.9 ps,
-``wire18113/A`` 207.1 ps, ``u_beam/place16627/A`` 154.8 ps, ``scan_out[5]`` 154.4 ps).
+68 ps at ``u_sa3``. At that stage the pins over the limit were output ports and two
+repeater inputs, which the route repair's port repeaters and detours took in.
+
+The route repair found 7 pins over the limit on the routed top, all of them on nets that
+its own steps repair, and none after its first routing except one bit of the same bus::
+
+    Route repair before, slow: 7 pins over the slew limit (worst 226.8 ps), 0 hold misses (worst slack 10.4 ps)
+    [INFO FLW-0983] Route repair, slew round 1: net15375 at 138.5 ps: place15377 sized from BUFx3_ASAP7_75t_L to BUFx8_ASAP7_75t_L, 108.0 ps on its routed wire
+    [INFO FLW-0967] Route repair: 2 nets to route again, around 1 touched cells
+    Route repair after, slow: 0 pins over the slew limit (worst 0.0 ps), 0 hold misses (worst slack 29.0 ps)
+    Route repair after, fast: 0 pins over the slew limit (worst 0.0 ps), 3 hold misses (worst slack -0.5 ps)
+
+``net15375`` is ``u_sa3/cfg_init_gain[0]``. In the routed database before the repair,
+``place15377`` (``BUFx3``, at x 349 um) drove ``place15376`` 48 um east of it, which
+drove the partition pin a further 58 um on. Setup repair took ``place15376`` out (its log
+reports one buffer removed), so the ``BUFx3`` drove the whole 105 um on its placement
+estimate, and routed it read 138.5 ps, the same fault, on the same bus, as the 137.2 ps of
+the run on the other machines. The first slew round sized the driver to ``BUFx8``, its
+net was routed again with no violation left, and the second round found nothing over
+the limit. The threshold swaps then took setup from -42.2 to +9.3 ps with 55 cells and
+undid none.
+
+Sign-off of this top (``signoff run signoff/dbf_top.toml``, 13 jobs) passes the
+electrical item, 13 of 13 items, in both modes at every corner. The worst pins::
+
+    SS  u_sa3/cfg_mu_shift[0]   0.120000    0.102570    0.017430 (MET)
+    TT  u_sum/_1253_/A          0.120000    0.083913    0.036087 (MET)
+    FF  u_sum/_1253_/A          0.120000    0.082591    0.037409 (MET)
+
+===================================== ============ ==================
+u_sa3 configuration pin               before       after
+===================================== ============ ==================
+``cfg_init_gain[13]``, d600878        137.2 ps     not rebuilt there
+``cfg_init_gain[0]``, this top        138.5 ps     under 102.6 ps
+pins over 120 ps at sign-off, SS      1            0
+===================================== ============ ==================
+
+The same sign-off run failed on four other items::
+
+    fail hold/func/FF: -0.000294 ns (at least 0), u_csr/load_command$_SDFF_PN0_/QN to u_csr/load_pending$_SDFF_PN0_/D; 1 of 9973 endpoints miss, by 0.000294 ns in all
+    fail slew/func/TT: 74.951 ps (at most 60), u_bcast/err_data_0[12]$_DFF_P_/CLK; 2 of 4655 pins over
+    fail dbf_subarray: no run of its own has judged this GDS; see 'signoff help levels'
+    fail power_mw: 54.021, recorded as 293.21 (within 5.86)
+
+The hold miss (the same in shift) is the route repair's own figure: its hold repair met
+its margin on estimates, and the routed, extracted top read 3 misses at FF down to
+-0.5 ps, which nothing after the route repair repairs; after the threshold swaps one
+remains at -0.3 ps. The worst clock pin, ``u_bcast/err_data_0[12]``, is one of the two
+port registers that the route repair moved from ``clknet_leaf_0_core_clk_regs`` to
+``net19288``, the net that feeds eight of the tree's leaf buffers, to bring them from
++41.7 ps to a predicted -9.2 ps of the core_clk mean. Its clock-pin slew step read them
+under 60 ps on estimates, and routed the pin read 78.3 ps at SS (``FLW-0943``, under the
+flow's own 80 ps clock-net limit) and 75.0 ps at TT. The report names only the worst of
+the 2 pins; the other register on that net is ``u_core_reset_sync/sync_stage1_n``, whose
+slew at TT was not read. Both misses stand in ``signoff/pending`` with these
+figures. Neither is repaired here. The levels and record items failed because the
+partition's own sign-off run had been stopped to let the top's run go first, so the top
+counted no partition power.

@@ -46,14 +46,18 @@ modes) and clock-net slew (worst 73.1 ps at SS) pass on this top; the scan shift
 skew have not run on it. The top's ECO on it stalled in detailed routing at 276
 violations in the north channel and was stopped, so the ECO top has no database yet.
 
-The top's electrical item is open. The last top built from a clean checkout (`make
-signoff` of `d600878`, on two other machines) has one pin over the slew limit at SS in
-both modes, `u_sa3/cfg_init_gain[13]` at 137.2 ps against 120 ps. The route repair now
-ends with up to three rounds of slew repair on its own extraction, and the threshold
-swaps may not add a pin over the limit (specification, Floorplan, Top). The rounds have
-not yet run on a top; on the route-repaired partition, with its limit lowered to 80 ps
-for a trial, they took 39 pins over the limit to none without changing setup or hold
-(runs/routed-slew.rst).
+The top was then rebuilt from an empty folder for its electrical item, which a clean `make
+signoff` of `d600878` on two other machines had failed with one pin over the slew limit at
+SS in both modes (`u_sa3/cfg_init_gain[13]` at 137.2 ps against 120 ps). The route repair
+now ends with up to three rounds of slew repair on its own extraction, and the threshold
+swaps may not add a pin over the limit (specification, Floorplan, Top). On the rebuilt top,
+setup repair had again left one bit of that bus (`u_sa3/cfg_init_gain[0]`) on a `BUFx3`
+over 105 um, which read 138.5 ps after routing. The first round sized its driver, and the
+top's sign-off passes the electrical item with no pin over the limit (worst 102.6 ps at
+SS). The same run failed on hold at FF (-0.3 ps on one endpoint) and on clock-pin slew at
+TT (75.0 ps against 60 ps on 2 pins, port registers that the route repair had moved onto a
+trunk net of the clock tree), which stand in `signoff/pending`, and on levels and record,
+because the partition's own sign-off had not run first (runs/routed-slew.rst).
 
 The picture above is the routed top of the sixth start. The figures of the second start,
 on the RTL before the repairs and with the SRAMs derated 10% at every corner, stand in the
@@ -61,7 +65,7 @@ table below where no new figure exists yet, and are marked so. In that run the p
 and its ECO said SIGNOFF PASS, and the top failed on setup to `scan_out[8]` (-49.2 ps), two
 router violations at `u_sa1`'s north-east corner, and levels and record; its ECO wrote no
 database. `make views-top` writes the top's own abstract, Liberty and constraints for the
-chip (doc/integration.rst). Open items are listed in `signoff/pending`, besides the top's electrical item above, which has no row there because the route repair's slew rounds are meant to meet it. No ECO script or
+chip (doc/integration.rst). Open items are listed in `signoff/pending`. No ECO script or
 patch was made for the repairs, since both levels are laid out anew.
 
 **RTL freeze.** The RTL (`rtl/`, `macros/`) was frozen at `afab2ff` and changed since only
@@ -85,11 +89,11 @@ report, a review or a failing test, stated in the commit.
 | ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | fifth start, on the route-repaired partition, SRAM corner-scaled (estimate): setup +9.9 ps, hold +7.3 ps, 0 pins over 80 ps, 0.07% touched; SIGNOFF PASS | runs/make-signoff.rst, fifth start |
 | ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | sixth trial: setup +2.1 ps, hold +4.2 ps, 7 pins over 80 ps (5 of them on side-channel nets), 0.93% touched, 1 router violation; in make signoff's second run: setup -17.6 ps, 30 pins over 80 ps, 1.02% touched, no database written; not signed off | runs/eco-top.rst, runs/make-signoff.rst |
 | routed top, setup at SS, hold at FF | 0 ps or better | before the repairs, SRAMs derated 10%: setup +9.4 ps, hold +4.5 ps; flat timing setup +8.6 ps, hold -8.6 ps at FF in shift since the ready input lost the beam load | runs/top-route-repair.rst, runs/eco-top.rst |
-| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | sixth start, the fifth start's routed top route-repaired again, SRAM corner-scaled (estimate): setup +5.7 ps, hold +4.5 ps, 0 router violations; sign-off open only on the drc tool row; flat timing setup +3.0 ps, hold +4.5 ps at FF. Fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
+| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | top rebuilt from an empty folder with the slew rounds, SRAM corner-scaled (estimate): setup +9.3 ps, hold -0.3 ps (1 endpoint, `signoff/pending`), 0 router violations; flat timing and our own checks not run (runs/routed-slew.rst). Sixth start, the fifth start's routed top route-repaired again, SRAM corner-scaled (estimate): setup +5.7 ps, hold +4.5 ps, 0 router violations; sign-off open only on the drc tool row; flat timing setup +3.0 ps, hold +4.5 ps at FF. Fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
-| max transition | 120 ps | partition, fourth start: 0 pins over; top, sixth start: 0 pins over; top of a clean make signoff of `d600878` on two other machines: 1 pin over at SS, `u_sa3/cfg_init_gain[13]` at 137.2 ps (both modes); the route repair's slew rounds added since have not run on a top | runs/make-signoff.rst, runs/top-route-repair.rst, runs/routed-slew.rst |
+| max transition | 120 ps | partition, fourth start: 0 pins over; top rebuilt with the route repair's slew rounds: 0 pins over, worst 102.6 ps at SS (`u_sa3/cfg_mu_shift[0]`); before them, the top of a clean make signoff of `d600878` on two other machines: 1 pin over at SS, `u_sa3/cfg_init_gain[13]` at 137.2 ps (both modes) | runs/make-signoff.rst, runs/top-route-repair.rst, runs/routed-slew.rst |
 | clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top (sixth start): passes, worst 73.1 ps at SS | `make check-clock-slew` |
-| clock-pin slew at TT (signoff) | 60 ps | partition 21.7 ps; top passes | runs/partition-outline.rst, runs/top-route-repair.rst |
+| clock-pin slew at TT (signoff) | 60 ps | partition 21.7 ps; top, sixth start: passes; top rebuilt with the slew rounds: 75.0 ps on 2 pins (`signoff/pending`) | runs/partition-outline.rst, runs/top-route-repair.rst, runs/routed-slew.rst |
 | static IR drop | 0.5% in the partition, 1.5% at the top, 2% summed | partition 0.25% VDD, 0.31% VSS; top 0.80%, 0.80%; summed 1.05%, 1.11% | runs/partition-outline.rst, runs/top-route-repair.rst, `make check-ir` |
 | partition utilization | 56% | 56.5% routed | runs/partition-outline.rst |
 | SLVT share | at most 28% | partition 6.1%; top 1.3% | `make check-slvt` |
