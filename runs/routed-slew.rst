@@ -155,6 +155,18 @@ under 60 ps on estimates, and routed the pin read 78.3 ps at SS (``FLW-0943``, u
 flow's own 80 ps clock-net limit) and 75.0 ps at TT. The report names only the worst of
 the 2 pins; the other register on that net is ``u_core_reset_sync/sync_stage1_n``, whose
 slew at TT was not read. Both misses stand in ``signoff/pending`` with these
-figures. Neither is repaired here. The levels and record items failed because the
-partition's own sign-off run had been stopped to let the top's run go first, so the top
-counted no partition power.
+figures. Neither is repaired here.
+
+The levels and record items failed because the partition's own sign-off had been
+stopped to let the top's run go first, so no run had judged the partition's GDS and the
+top counted no partition power. The partition's run then says SIGNOFF PASS, 27 passed
+(setup +10.5 ps at SS, hold +12.0 ps, power 59.6 mW), and the top's run after it, with the
+two new pending rows::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... cell_area_um2=6747.3 wire_length_um=2.9166e+05 power_mw=292.54 period_ns=0.8928 setup_slack_ns=0.009293 hold_slack_ns=-0.000294 ...
+    SIGNOFF OPEN dbf_top (not signed off): 26 passed; open: drc, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Not run on this top: our own checks that ``make signoff`` runs after the sign-off (among
+them flat timing, clock-net slew, clock skew and the scan shift) and both ECOs.

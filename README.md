@@ -56,8 +56,10 @@ over 105 um, which read 138.5 ps after routing. The first round sized its driver
 top's sign-off passes the electrical item with no pin over the limit (worst 102.6 ps at
 SS). The same run failed on hold at FF (-0.3 ps on one endpoint) and on clock-pin slew at
 TT (75.0 ps against 60 ps on 2 pins, port registers that the route repair had moved onto a
-trunk net of the clock tree), which stand in `signoff/pending`, and on levels and record,
-because the partition's own sign-off had not run first (runs/routed-slew.rst).
+trunk net of the clock tree), which stand in `signoff/pending`. Run again after the
+partition's own sign-off (SIGNOFF PASS, setup +10.5 ps, hold +12.0 ps), the top's sign-off
+says SIGNOFF OPEN, open on drc (the tool row), slack and clocks, with power 292.5 mW
+(runs/routed-slew.rst).
 
 The picture above is the routed top of the sixth start. The figures of the second start,
 on the RTL before the repairs and with the SRAMs derated 10% at every corner, stand in the
@@ -89,7 +91,7 @@ report, a review or a failing test, stated in the commit.
 | ECO partition (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | fifth start, on the route-repaired partition, SRAM corner-scaled (estimate): setup +9.9 ps, hold +7.3 ps, 0 pins over 80 ps, 0.07% touched; SIGNOFF PASS | runs/make-signoff.rst, fifth start |
 | ECO top (80 ps slew, 10 ps hold uncertainty) | 0 ps or better, 0 pins over, at most 4% of instances touched | sixth trial: setup +2.1 ps, hold +4.2 ps, 7 pins over 80 ps (5 of them on side-channel nets), 0.93% touched, 1 router violation; in make signoff's second run: setup -17.6 ps, 30 pins over 80 ps, 1.02% touched, no database written; not signed off | runs/eco-top.rst, runs/make-signoff.rst |
 | routed top, setup at SS, hold at FF | 0 ps or better | before the repairs, SRAMs derated 10%: setup +9.4 ps, hold +4.5 ps; flat timing setup +8.6 ps, hold -8.6 ps at FF in shift since the ready input lost the beam load | runs/top-route-repair.rst, runs/eco-top.rst |
-| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | top rebuilt from an empty folder with the slew rounds, SRAM corner-scaled (estimate): setup +9.3 ps, hold -0.3 ps (1 endpoint, `signoff/pending`), 0 router violations; flat timing and our own checks not run (runs/routed-slew.rst). Sixth start, the fifth start's routed top route-repaired again, SRAM corner-scaled (estimate): setup +5.7 ps, hold +4.5 ps, 0 router violations; sign-off open only on the drc tool row; flat timing setup +3.0 ps, hold +4.5 ps at FF. Fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
+| top from a clean checkout (`make signoff`), setup at SS, hold at FF | 0 ps or better, routing clean | top rebuilt from an empty folder with the slew rounds, SRAM corner-scaled (estimate): setup +9.3 ps, hold -0.3 ps (1 endpoint), 0 router violations; SIGNOFF OPEN on drc, slack and clocks (`signoff/pending`); flat timing and our own checks not run (runs/routed-slew.rst). Sixth start, the fifth start's routed top route-repaired again, SRAM corner-scaled (estimate): setup +5.7 ps, hold +4.5 ps, 0 router violations; sign-off open only on the drc tool row; flat timing setup +3.0 ps, hold +4.5 ps at FF. Fifth start, SRAM corner-scaled (estimate): setup -14.1 ps (to `stream_enable[1]`), hold -0.3 ps, 2 router violations, 1 buffer with no pin connected; SIGNOFF FAIL; own checks and flat timing not run. Third start: global route +0.26 ps, 0 overflow, detailed routing unfinished. Second start, before the repairs, SRAMs derated 10%: setup -49.2 ps (to `scan_out[8]`), hold +3.6 ps, 2 router violations; flat timing setup -73.0 ps, hold +3.0 ps at FF; SIGNOFF FAIL | runs/make-signoff.rst |
 | partition registers against the RTL | every register proved | 4,622 of 4,622 | runs/partition-outline.rst |
 | max transition | 120 ps | partition, fourth start: 0 pins over; top rebuilt with the route repair's slew rounds: 0 pins over, worst 102.6 ps at SS (`u_sa3/cfg_mu_shift[0]`); before them, the top of a clean make signoff of `d600878` on two other machines: 1 pin over at SS, `u_sa3/cfg_init_gain[13]` at 137.2 ps (both modes) | runs/make-signoff.rst, runs/top-route-repair.rst, runs/routed-slew.rst |
 | clock-net slew (own check, every corner) | 80 ps | partition: passes, worst 64.2 ps; top (sixth start): passes, worst 73.1 ps at SS | `make check-clock-slew` |
